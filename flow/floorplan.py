@@ -37,6 +37,16 @@ CORRIDOR_HEIGHT = 22.14
 CORRIDOR_GAP = 2.16
 FENCE_WIDTH = 150 * SITE_WIDTH
 
+# Stage one's fence also holds each bit's input buffer and hold buffers. The
+# pass_in ports need about 40 ps of hold at the fast corner in shift, where the
+# clk_core tree lies later than scan_clk's mean, so every bit gets a port
+# buffer and two or three hold buffers, about 0.33 um2 beside its 0.36 um2
+# flop. At 150 sites the flops filled the fence, and in run 11 the buffers sat
+# just east of it, so every bit's input ran east out of the fence and back to
+# its flop, and global routing overflowed there. At 300 sites (16.2 um) the
+# flop and its buffers fit at about half the fence's area.
+WEST_FENCE_WIDTH = 300 * SITE_WIDTH
+
 M6_PITCH = 0.064
 M6_OFFSET = 0.016
 
@@ -252,7 +262,7 @@ def pin_tcl(plan):
     # gets no partial blockage, because the global placer counts every blockage
     # as fixed area inside each fence and then diverges (GPL-0305).
     bottom, top = plan.corridor_bottom + MARGIN, plan.corridor_top + MARGIN
-    west = (MARGIN, bottom, MARGIN + FENCE_WIDTH, top)
+    west = (MARGIN, bottom, MARGIN + WEST_FENCE_WIDTH, top)
     east = (MARGIN + plan.width - FENCE_WIDTH, bottom, MARGIN + plan.width, top)
     lines.append("")
     lines.append("# Pass-through fences")

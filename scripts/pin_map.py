@@ -118,11 +118,11 @@ def render(plan):
 
     # Pass-through corridor and fences
     bottom, top = plan.corridor_bottom + MARGIN, plan.corridor_top + MARGIN
-    fence = floorplan.FENCE_WIDTH
+    west_fence, fence = floorplan.WEST_FENCE_WIDTH, floorplan.FENCE_WIDTH
     tracks = plan.corridor_tracks(272)
     lines += list_table([30, 70], ["Region", "Box or range"], [
         ["pass-through corridor", f"y from {bottom:.3f} to {top:.3f}, the full core width"],
-        ["stage one fence (west)", f"({MARGIN:.3f}, {bottom:.3f}) to ({MARGIN + fence:.3f}, {top:.3f})"],
+        ["stage one fence (west)", f"({MARGIN:.3f}, {bottom:.3f}) to ({MARGIN + west_fence:.3f}, {top:.3f})"],
         ["stage two fence (east)",
          f"({MARGIN + plan.width - fence:.3f}, {bottom:.3f}) to ({MARGIN + plan.width:.3f}, {top:.3f})"],
         ["bus tracks (M6)", f"y from {tracks[0] + MARGIN:.3f} to {tracks[-1] + MARGIN:.3f}, "
