@@ -741,7 +741,10 @@ The floorplan follows the data from north to south.
    west edge and stage two at the east edge. The 272 nets need 17.4 um of M6
    at a 64 nm pitch, which leaves 4.6 um of the corridor for clock and power.
    No macro sits in the corridor, and standard cells may be placed under it
-   at reduced density.
+   at reduced density. Stage one's fence is 16.2 um wide and stage two's 8.1
+   um, because stage one also holds each bit's input buffer and its two or
+   three hold buffers (the ``pass_in`` hold check in shift, where the
+   clk_core tree arrives later than scan_clk's mean).
 4. The two phase tables as a facing pair around a 10 um channel (26.7 x 42 um)
    on the west side, the correlator at the channel's south end, and the IFFT
    with its delay-line macro near its first stage. The west column is then
