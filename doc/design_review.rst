@@ -144,7 +144,9 @@ Budgets
      - A 22 um routing corridor with M6 kept for the bus and cells allowed
        beneath at reduced density. Hold buffers are carried in the area plan.
      - Utilization at the floorplan and the global-route congestion map of the
-       corridor.
+       corridor. In run 11 the corridor's west end overflowed, where the
+       ``pass_in`` buffers stood outside a full stage-one fence. The fence
+       was widened to hold them, and run 12's global route has no overflow.
    * - R14
      - clk_core port registers on three edges. Within the 80 ps skew limit a
        group 80 ps late is 71 ps from the mean, against 45 ps allowed.
@@ -249,8 +251,9 @@ and the flow are fixed for each.
      - medium
      - Trunk and distribution nets keep the minimum width with double
        spacing.
-     - Detailed routing and sign-off's routing and DRC checks. Run 10's
-       detailed route ended with no marker and sign-off routing passed.
+     - Detailed routing and sign-off's routing and DRC checks. Run 10's and
+       run 12's detailed routes ended with no marker, and sign-off routing
+       and the deck's judged items passed in both.
    * - R18
      - The builder's balancing put seven BUFx12 (147 ps) on the ungated flops
        to match the gated ones, and run 9 reached 412.9 ps on clk_core and
@@ -260,8 +263,9 @@ and the flow are fixed for each.
        specification's clock trees), with the clock pins and the scan_clk
        entry placed for it.
      - ``make check-clocks`` at the tree step and ``make clocks-final`` on
-       the routed database. Run 10: clk_core 256.0 to 293.0 ps at SS,
-       scan_clk 256.5 to 300.4 ps over all trees in shift.
+       the routed database. Run 12: clk_core 254.3 to 290.6 ps at SS,
+       scan_clk 260.0 to 296.7 ps over all trees in shift (run 10: 256.0 to
+       293.0 and 256.5 to 300.4).
    * - R19
      - The grid's M5 to M8 via stacks put 1.5 um tall M6 pads under every
        M8 strap (239 M6.W.2 markers against a 0.64 um maximum), and their V6
@@ -274,9 +278,9 @@ and the flow are fixed for each.
        the drop from 2.13% and 2.21% to 3.00% and 3.30%, over the 2.5%
        limit, all of it at the SRAM macros, which met only one or two of
        the 5.4 um straps. Each macro now has its own M5 straps, a pair every
-       1.08 um, stacked to M8 with the same 8-row stacks. On run 10's
-       database with the grid rebuilt, sign-off's IR check reads 1.61% and
-       1.82%; a routed run with them is open.
+       1.08 um, stacked to M8 with the same 8-row stacks. Run 12, routed
+       with them, drops 1.52% on VDD and 1.82% on VSS, and the deck's M6
+       and V7 items pass.
 
 Clock plan review
 -----------------

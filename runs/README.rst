@@ -133,6 +133,17 @@ Liberty and is an estimate throughout.
      - 26 cells at a quarter reserved (stopped); 0 at a fifth
      - 1 router marker when stopped
      - 98,189 cells at global route
+   * - 12
+     - 4a6dce4, flow ace022d from an empty build (the release run)
+     - detailed route, ECO, GDS and the whole sign-off run
+     - -13.3 (extracted)
+     - -51.5 (extracted)
+     - +140.0 (extracted)
+     - 1,294 buffers after the tree, 612 at global route; -2.3 ps at SS in
+       shift on ``scan_in[15]`` (extracted)
+     - 0
+     - 0 router markers; deck: no judged item fails
+     - 98,620 cells, 56.4% of the core
 
 Records
 -------
@@ -156,3 +167,5 @@ Records
   clk_rx distribution, the chains stitched by leaf cell, the global route
   that stopped at the corridor's west end, and the whole sign-off run
   (run 11).
+* ``08-release-run.rst``: stage one's fence sized for its buffers, the ECO's
+  repair and reroute, and the release run's sign-off (run 12).
