@@ -80,7 +80,9 @@ electrical are open.
      - Run 12
    * - slack
      - setup -13.3 ps at SS in func and capture, 8 endpoints (TNS -51.5 ps),
-       from ``u_ifft.stage_pair[0].lane_second.lane_ii[1].u_butterfly.out_re[15]``
+       five in the IFFT's twiddle multipliers and three at the correlator's
+       ``in_re``, the worst from
+       ``u_ifft.stage_pair[0].lane_second.lane_ii[1].u_butterfly.out_re[15]``
        to the twiddle multiplier's ``sum_re[30]``; hold -2.3 ps at SS in shift
        on ``scan_in[15]``; every other mode and corner passes
    * - electrical

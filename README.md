@@ -16,7 +16,8 @@ GDS in 3 h 4 min, with no router marker after detailed routing or after the
 ECO's reroute, and gave SIGNOFF FAIL: 23 checks pass, and every miss is in
 `signoff/pending` with its figure and cause:
 
-- Setup misses by 13.3 ps at SS in func and capture on 8 IFFT endpoints.
+- Setup misses by 13.3 ps at SS in func and capture on 8 endpoints, five
+  in the IFFT's twiddle multipliers and three at the correlator's `in_re`.
   The ECO repaired them to +5.7 ps and then routed every signal net again,
   and the new wires took back 19 ps.
 - `scan_in[3]` and `scan_in[15]` have no port buffer, which the electrical
