@@ -202,7 +202,8 @@ Release 1.0 is commit ace022d: the RTL, constraints, flow and sign-off
 configuration that run 12 built from a clean clone into an empty build
 folder (`make signoff SIGNOFF_ARGS="--record -j 12"`, record in
 `runs/08-release-run.rst`, figures in `runs/signoff.csv`). The commits after
-it up to this README change only documents and records. Run 12 gave
+it up to this README change only documents, records and the run that `make
+scan-doc` names by default. Run 12 gave
 SIGNOFF FAIL, so 1.0 is not signed off, and `signoff run signoff/prach.toml
 --release` was not run on it. Its misses are the rows of `signoff/pending`
 listed at the top of this file. The hand-off views of 1.0 are those that
