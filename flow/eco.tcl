@@ -86,6 +86,62 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Nets over the slew limit on the extracted wires
+# With the extracted parasitics read in, repair_design judges slew on wire
+# load models (EST-0027). In run 12 it found one violation where the timer
+# reads 63 pins over, and in run 10 all 60 pins over were the loads of one
+# BUFx6f net with 95 OA211 loads. Every net with a load over its limit gets a
+# BUFx4 for each group of up to 16 loads, at the group's centre, as the tree
+# step does for clock gate enables.
+proc bisect {loads size} {
+  if {[llength $loads] <= $size} { return [list $loads] }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size] [bisect [lrange $sorted $half end] $size]]
+}
+
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slow_nets {}
+foreach line [split $slew_report \n] {
+  if {![string match *VIOLATED* $line]} continue
+  set pin [get_pins -quiet [string map {\\ {}} [lindex $line 0]]]
+  if {$pin eq ""} {
+    utl::error FLW 925 "slew report: no pin named [lindex $line 0]"
+  }
+  dict set slow_nets [get_full_name [get_nets -of_objects $pin]] 1
+}
+if {[sta::max_slew_violation_count] > 0 && ![dict size $slow_nets]} {
+  utl::error FLW 926 "the timer counts slew violations, but none was read from its report"
+}
+set dbu [[$block getTech] getDbUnitsPerMicron]
+set split_buffers 0
+foreach name [dict keys $slow_nets] {
+  set net [$block findNet $name]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend loads [list [$iterm getName] $x $y]
+  }
+  if {[llength $loads] <= 16} continue
+  foreach group [bisect $loads 16] {
+    set xs [lmap load $group { lindex $load 1 }]
+    set ys [lmap load $group { lindex $load 2 }]
+    set location [list [expr {double([tcl::mathop::+ {*}$xs]) / [llength $xs] / $dbu}] \
+      [expr {double([tcl::mathop::+ {*}$ys]) / [llength $ys] / $dbu}]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [lmap load $group { lindex $load 0 }] \
+      -location $location -buffer_name slew_split_$split_buffers
+    incr split_buffers
+  }
+}
+utl::info FLW 927 "[dict size $slow_nets] nets over the slew limit, $split_buffers buffers splitting their loads"
+
 # Setup first, then hold. The parasitics are extracted now, so hold takes 5 ps
 # of margin in place of global route's 10, since every path that it buffers
 # sends its nets back to the router. Setup keeps 5 ps for the wires that the
