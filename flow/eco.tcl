@@ -144,10 +144,11 @@ utl::info FLW 927 "[dict size $slow_nets] nets over the slew limit, $split_buffe
 
 # Setup first, then hold. The parasitics are extracted now, so hold takes 5 ps
 # of margin in place of global route's 10, since every path that it buffers
-# sends its nets back to the router. Setup keeps 5 ps for the wires that the
-# router lays again.
+# sends its nets back to the router. Setup keeps 20 ps for the wires that the
+# router lays again: in run 12 the repair reached +5.7 ps at a margin of 5,
+# and after every net was routed again the worst setup slack was -13.3 ps.
 set ::env(HOLD_SLACK_MARGIN) 5
-set ::env(SETUP_SLACK_MARGIN) 5
+set ::env(SETUP_SLACK_MARGIN) 20
 # Slew and load without margin: the limits are now read on extracted wires,
 # and in run 9 ten pins were 2 ps over at FF.
 if {$electrical} {
