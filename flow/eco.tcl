@@ -86,6 +86,30 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Inputs without a port buffer
+# The placer buffers the ports before the scan chains are stitched, when the
+# scan inputs have no load yet, so a scan input kept a buffer only where hold
+# repair had put one. In run 12 scan_in[3] and scan_in[15] met their first
+# flop's SI pin directly, which the electrical check does not accept, and the
+# second missed hold in shift by 2.3 ps. Each such input gets a BUFx2 at its pin.
+set dbu [[$block getTech] getDbUnitsPerMicron]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set bare {}
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { lappend bare [$iterm getName] }
+  }
+  if {![llength $bare]} continue
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $bare -location $location -buffer_name port_buffer_$port_buffers
+  incr port_buffers
+}
+utl::info FLW 928 "$port_buffers inputs buffered at their pins"
+
 # Nets over the slew limit on the extracted wires
 # With the extracted parasitics read in, repair_design judges slew on wire
 # load models (EST-0027). In run 12 it found one violation where the timer
@@ -119,7 +143,6 @@ foreach line [split $slew_report \n] {
 if {[sta::max_slew_violation_count] > 0 && ![dict size $slow_nets]} {
   utl::error FLW 926 "the timer counts slew violations, but none was read from its report"
 }
-set dbu [[$block getTech] getDbUnitsPerMicron]
 set split_buffers 0
 foreach name [dict keys $slow_nets] {
   set net [$block findNet $name]
