@@ -6,8 +6,11 @@ design = "design.json"
 [vars]
 results = "build/flow/results/asap7/prach/base"
 
-# About 100,000 cells, flat: every tool gets four times its usual time.
-patience = 4
+# About 100,000 cells, flat: every tool gets six times its usual time. At
+# four, the reset tests on the final netlist took 17.5 to 18.7 of their 20
+# minutes in run 10, and in run 12, with another flow run on the machine,
+# three of them ran past it.
+patience = 6
 
 [files]
 synth = "$results/1_2_yosys.v"
