@@ -7,6 +7,9 @@ export DIE_AREA := $(shell python3 flow/floorplan.py --die)
 export CORE_AREA := $(shell python3 flow/floorplan.py --core)
 export FOOTPRINT_TCL = $(OBJECTS_DIR)/floorplan_pins.tcl
 export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
+# The scan swap and the tree hook read the flow's constraints again, and the
+# flow no longer passes SDC_FILE to them.
+export FLOW_SDC := $(SDC_FILE)
 export MACRO_PLACEMENT_TCL = $(OBJECTS_DIR)/floorplan_macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
@@ -41,5 +44,4 @@ export POST_CTS_TCL = flow/post_cts.tcl
 # Port budgets follow the tree, so repair waits until the hook has read the
 # flow's constraints again.
 export SKIP_CTS_REPAIR_TIMING = 1
-export CLOCK_TREE_SDC := $(SDC_FILE)
 include flow/route.mk

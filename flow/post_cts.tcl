@@ -100,7 +100,7 @@ dict for {prefix mean} $means {
 
 # Port budgets now count from the built tree.
 set ::clock_tree_built 1
-source $::env(CLOCK_TREE_SDC)
+source $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 # Scan chains by leaf cell

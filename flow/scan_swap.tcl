@@ -6,6 +6,16 @@
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
+# Exceptions that name a flop
+# The timer drops a destroyed instance from every exception that names it,
+# and keeps an exception whose -to list has emptied with its -from alone. The
+# Gray pointer bound names its first synchronizer stages, so after the swap it
+# stood as a 904.2 ps bound on every path from clk_core until the tree step,
+# and repair chased paths that sign-off does not time so. The exceptions from
+# clk_core are taken out before the swap (once the flops are gone the timer
+# crashes on them) and read again after it.
+unset_path_exceptions -from [get_clocks clk_core]
+
 # Clock roots
 # The OCCs and the clk_cfg switch stay out of the chains, because their flops
 # make the very clocks that shift and capture run on. Each is found by its
@@ -90,3 +100,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Tie cells: $ties removed"
+
+# The swapped flops take the flow's constraints again
+read_sdc $::env(FLOW_SDC)
