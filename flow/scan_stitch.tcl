@@ -112,15 +112,28 @@ proc serpentine {members band} {
   return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
 }
 
-# Scan ports, past any buffer the placer put on them
-proc port_net {name} {
-  set net [[[ord::get_db_block] findBTerm $name] getNet]
+# Scan inputs, past the port buffer. The placer buffers the ports before the
+# chains exist, when a scan input has no load, so each scan input gets a
+# buffer of its own at its pin here. Run 12 had none on scan_in[3] and
+# scan_in[15] where hold repair had put none, which the electrical check
+# refuses.
+proc port_net {name chain} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
       return [[[$iterm getInst] findITerm Y] getNet]
     }
   }
-  return $net
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_in_buffer_$chain]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  set buffered [odb::dbNet_create $block scan_in_buffered_$chain]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  return $buffered
 }
 
 # Drive a scan output from the chain's last flop. The port buffer, if any, is
@@ -166,7 +179,7 @@ dict for {domain chains} $chains_of {
   set size [expr {int(ceil(double([llength $ordered]) / $chains))}]
   for {set part 0} {$part < $chains} {incr part} {
     set members [lrange $ordered [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
-    set previous [port_net "scan_in\[$chain\]"]
+    set previous [port_net "scan_in\[$chain\]" $chain]
     set flops 0
     foreach unit $members {
       foreach inst $unit {
