@@ -86,12 +86,92 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Inputs without a port buffer
+# The placer buffers the ports before the scan chains are stitched, when the
+# scan inputs have no load yet, so a scan input kept a buffer only where hold
+# repair had put one. In run 12 scan_in[3] and scan_in[15] met their first
+# flop's SI pin directly, which the electrical check does not accept, and the
+# second missed hold in shift by 2.3 ps. Each such input gets a BUFx2 at its pin.
+set dbu [[$block getTech] getDbUnitsPerMicron]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set bare {}
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { lappend bare [$iterm getName] }
+  }
+  if {![llength $bare]} continue
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $bare -location $location -buffer_name port_buffer_$port_buffers
+  incr port_buffers
+}
+utl::info FLW 928 "$port_buffers inputs buffered at their pins"
+
+# Nets over the slew limit on the extracted wires
+# With the extracted parasitics read in, repair_design judges slew on wire
+# load models (EST-0027). In run 12 it found one violation where the timer
+# reads 63 pins over, and in run 10 all 60 pins over were the loads of one
+# BUFx6f net with 95 OA211 loads. Every net with a load over its limit gets a
+# BUFx4 for each group of up to 16 loads, at the group's centre, as the tree
+# step does for clock gate enables.
+proc bisect {loads size} {
+  if {[llength $loads] <= $size} { return [list $loads] }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size] [bisect [lrange $sorted $half end] $size]]
+}
+
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slow_nets {}
+foreach line [split $slew_report \n] {
+  if {![string match *VIOLATED* $line]} continue
+  set pin [get_pins -quiet [string map {\\ {}} [lindex $line 0]]]
+  if {$pin eq ""} {
+    utl::error FLW 925 "slew report: no pin named [lindex $line 0]"
+  }
+  dict set slow_nets [get_full_name [get_nets -of_objects $pin]] 1
+}
+if {[sta::max_slew_violation_count] > 0 && ![dict size $slow_nets]} {
+  utl::error FLW 926 "the timer counts slew violations, but none was read from its report"
+}
+set split_buffers 0
+foreach name [dict keys $slow_nets] {
+  set net [$block findNet $name]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend loads [list [$iterm getName] $x $y]
+  }
+  if {[llength $loads] <= 16} continue
+  foreach group [bisect $loads 16] {
+    set xs [lmap load $group { lindex $load 1 }]
+    set ys [lmap load $group { lindex $load 2 }]
+    set location [list [expr {double([tcl::mathop::+ {*}$xs]) / [llength $xs] / $dbu}] \
+      [expr {double([tcl::mathop::+ {*}$ys]) / [llength $ys] / $dbu}]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [lmap load $group { lindex $load 0 }] \
+      -location $location -buffer_name slew_split_$split_buffers
+    incr split_buffers
+  }
+}
+utl::info FLW 927 "[dict size $slow_nets] nets over the slew limit, $split_buffers buffers splitting their loads"
+
 # Setup first, then hold. The parasitics are extracted now, so hold takes 5 ps
 # of margin in place of global route's 10, since every path that it buffers
-# sends its nets back to the router. Setup keeps 5 ps for the wires that the
-# router lays again.
+# sends its nets back to the router. Setup keeps 20 ps for the wires that the
+# router lays again: in run 12 the repair reached +5.7 ps at a margin of 5,
+# and after every net was routed again the worst setup slack was -13.3 ps.
 set ::env(HOLD_SLACK_MARGIN) 5
-set ::env(SETUP_SLACK_MARGIN) 5
+set ::env(SETUP_SLACK_MARGIN) 20
 # Slew and load without margin: the limits are now read on extracted wires,
 # and in run 9 ten pins were 2 ps over at FF.
 if {$electrical} {
