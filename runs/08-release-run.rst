@@ -138,6 +138,9 @@ What failed or was not checked
   shared the machine, so gatesim has no verdict on ``rst_rx``, ``rst_cfg``
   and ``occ`` from this run.
 * The register comparison fails in the whole run again. Run alone on run
-  12's database (``signoff run --only rtl``), see the pending list.
+  12's database (``signoff run signoff/prach.toml --only rtl`` with its own
+  ``--out``) it passes all 7 items in 630 s, with 15,648 of 15,653
+  registers proved and 5 compare points on 20,000 random cycles, as it did
+  on run 10's. It stays listed as a fault of the command.
 * ``signoff run signoff/prach.toml --release`` was not run, because the run
   did not give SIGNOFF PASS.
