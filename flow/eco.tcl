@@ -9,7 +9,6 @@ source $::env(LAYER_PARASITICS_FILE)
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-source flow/hold_cells.tcl
 
 # Extraction drops the detailed router's patches from the database in memory,
 # so it runs in a session of its own on the database as written, and this
@@ -178,6 +177,13 @@ if {$electrical} {
   repair_design -slew_margin 0 -cap_margin 0
 }
 repair_timing_helper -setup
+
+# The HB delay cells serve hold repair only. In runs 12 and 13 they were free
+# during setup repair too, which split a critical net of the IFFT with an
+# HB1xp67 (99 ps at SS). Its output net had no wire yet, so the repair saw
+# +5.7 ps and +20.4 ps there, and once routed it was sign-off's worst path
+# in both runs (-13.3 ps and -15.0 ps).
+source flow/hold_cells.tcl
 repair_timing_helper -hold
 
 # Only new and resized cells move in legalization
