@@ -144,6 +144,17 @@ Liberty and is an estimate throughout.
      - 0
      - 0 router markers; deck: no judged item fails
      - 98,620 cells, 56.4% of the core
+   * - 13
+     - 4a6dce4, flow 1a60c82: run 12's build through detailed routing, the
+       ECO and everything after it again
+     - ECO, GDS and the whole sign-off run
+     - -15.0 (extracted)
+     - -42.8 (extracted)
+     - +148.0 (extracted)
+     - +4.8 ps at FF (extracted)
+     - 0
+     - 0 router markers; deck: no judged item fails
+     - 98,636 cells, 56.4% of the core
 
 Records
 -------
@@ -169,3 +180,6 @@ Records
   (run 11).
 * ``08-release-run.rst``: stage one's fence sized for its buffers, the ECO's
   repair and reroute, and the release run's sign-off (run 12).
+* ``09-eco-on-run-12.rst``: the ECO again on run 12's routed database with
+  port buffers, load splitting and more setup margin, and the HB delay cell
+  that setup repair put on the worst path in both runs (run 13).

@@ -32,8 +32,19 @@ ECO's reroute, and gave SIGNOFF FAIL: 23 checks pass, and every miss is in
 - The IR check failed only on a pending row that the run made stale: the
   drop is 1.52% on VDD and 1.82% on VSS against 2.5%.
 
-Layout figures below are run 12's (record in `runs/08-release-run.rst`),
-and RTL figures come from commit 4a6dce4 or 4adce20 as a row says.
+Since 1.0, run 13 took run 12's routed database through the ECO and
+sign-off again with the fixes for these misses (commit 1a60c82). Its only
+miss is setup, by 15.0 ps on 5 endpoints: port buffers, hold, gatesim (with
+six times the tools' usual time) and, for the first time in a whole run,
+the register comparison pass. Both runs' worst path runs through an
+HB1xp67 delay cell that the ECO's setup repair used as a split buffer, on a
+net that had no wire while it judged the split. The ECO now frees the HB
+cells for hold repair only (commit b7d4ba0), which has not been through
+sign-off. The pending list holds run 13's setup miss.
+
+Layout figures below are the release run's, run 12 (record in
+`runs/08-release-run.rst`; run 13 in `runs/09-eco-on-run-12.rst`), and RTL
+figures come from commit 4a6dce4 or 4adce20 as a row says.
 
 **RTL freeze:** the RTL is frozen at commit 4a6dce4, the last commit that
 changed `rtl/`. From here on an RTL change needs a reason from a report, a
@@ -108,15 +119,28 @@ every slew, capacitance and fanout limit, beside run 10's closure of clock
 insertion and skew in every mode (R18), the trunks' width rule (R17) and the
 FIFO pointer bound (R16).
 
+Changes since 1.0, each for a miss of run 12:
+
+- The ECO buffers inputs that meet logic directly, splits nets whose
+  extracted slew is over the limit, keeps 20 ps of setup margin, and frees
+  the HB delay cells for hold repair only.
+- Scan stitching gives every scan input a buffer of its own.
+- The scan swap no longer leaves the Gray pointer bound without its `-to`
+  list in the flow's written constraints.
+- Sign-off gives each tool six times its usual time.
+
+Run 13 shows the first three ECO changes and the sign-off change on run 12's
+database. The HB cell change has not been through sign-off, and the scan
+stitching and scan swap changes act before placement and have been through
+CI only.
+
 Open, in the order the next run should take them:
 
-1. Setup after the ECO: its reroute of every net moves the slack by about
-   19 ps, so the repair needs that much margin, or a second round on the
-   rerouted database.
-2. A port buffer on every scan input, placed when the chains are stitched.
-3. The reset tests on the final netlist need more of the command's time (or
-   a machine to themselves) to give a verdict.
-4. The register comparison's fault of the command stays listed.
+1. Setup: 15.0 ps on 5 endpoints in run 13, through an HB1xp67 split buffer
+   of the ECO's setup repair. The ECO now keeps the HB cells for hold
+   repair; a whole run should show that setup closes.
+2. A whole run from an empty build with every change since 1.0, then
+   `signoff run signoff/prach.toml --release` if it passes.
 
 Three of the five surviving mutants have no test or proof and stay listed as
 misses in `doc/verification.rst`; one is proved and one is checked for 320
