@@ -222,16 +222,16 @@ KLayout's Python module (`$PYTHON_EXE`) and Python 3 with NumPy.
 
 ## Release
 
-Release 1.0 is commit ace022d: the RTL, constraints, flow and sign-off
-configuration that run 12 built from a clean clone into an empty build
-folder (`make signoff SIGNOFF_ARGS="--record -j 12"`, record in
-`runs/08-release-run.rst`, figures in `runs/signoff.csv`). The commits after
-it up to this README change only documents, records and the run that `make
-scan-doc` names by default. Run 12 gave
-SIGNOFF FAIL, so 1.0 is not signed off, and `signoff run signoff/prach.toml
---release` was not run on it. Its misses are the rows of `signoff/pending`
-listed at the top of this file. The hand-off views of 1.0 are those that
-`make views` writes from run 12's final database.
+Release 1.0 is commit 74ebd24. Its RTL, constraints, flow and sign-off
+configuration are those of commit ace022d, which run 12, the release run,
+built from a clean clone into an empty build folder (`make signoff
+SIGNOFF_ARGS="--record -j 12"`, record in `runs/08-release-run.rst`, figures
+in `runs/signoff.csv`). The commits between the two add only the run's
+records and documents and change the run that `make scan-doc` names by
+default. Run 12 gave SIGNOFF FAIL, so 1.0 is not signed off, and `signoff
+run signoff/prach.toml --release` was not run on it. Its misses are listed
+in its README and in its `signoff/pending`. The hand-off views of 1.0 are
+those that `make views` writes from run 12's final database.
 
 ## Layout
 
