@@ -1,5 +1,5 @@
-Run 13: the ECO again on run 12's routed database
-=================================================
+Runs 13 and 14: the ECO again on run 12's routed database
+=========================================================
 
 Run 13 repeats run 12's ECO and everything after it on a copy of run 12's
 build folder, with three changes to the ECO and one to the sign-off
@@ -92,9 +92,40 @@ work cut short by the time limit that the command reported as differing
 registers. That is not shown, but the row of the fault is removed from the
 pending list, since nothing fails under it now.
 
+Run 14: the ECO with the HB cells kept for hold
+-------------------------------------------------
+
+Run 14 ran ``make eco`` once more on a copy of run 12's build through
+detailed routing, from commit 1a60c82 with b7d4ba0 on top (branch of the
+ECO alone, so that no earlier stage was redone). Setup repair again
+reached +20.4 ps on 92 endpoints, now with BUFx2 split buffers (no HB cell
+on a split), and the reroute ended with no marker (34 minutes of routing,
+3,354 s in all). The ECO's own timing after its extraction, which gave
+sign-off's worst setup figure exactly in runs 12 and 13, reads::
+
+    after the ECO: setup WNS -10.2 ps, hold WNS 5.0 ps
+
+One endpoint misses. The next are +2.5 and +4.1 ps, and every other one has
++20 ps or more, the IFFT's ``sum_re[15]`` among them at +20.5 ps.
+
+.. code-block:: text
+
+    u_correlator.in_re[30]$_SDFFCE_PN0P_/D   required 1099.20   actual 1109.41   -10.21 (VIOLATED)
+    u_correlator.in_re[31]$_SDFFCE_PN0P_/D   required 1094.14   actual 1091.69     2.45 (MET)
+    u_correlator.in_re[29]$_SDFFCE_PN0P_/D   required 1094.00   actual 1089.89     4.11 (MET)
+
+The path starts at ``u_correlator.g_lane[1].u_multiply.real_words[70]``,
+whose SDFHx1 drives 11.4 fF with a 118 ps slew (114 ps to QN), and runs
+through 21 SLVT gates of the multiplier's carry chain. Its capture flop is
+clocked 48.6 ps before its launch flop (223.7 against 272.2 ps). The repair
+could not buffer the launch flop's output (RSZ-0075 on that QN in every run)
+and had the path at +20.4 ps before the reroute, so the new wires took 30 ps.
+Run 14 has no sign-off run, no GDS and no own checks.
+
 What failed or was not checked
 ------------------------------
 
-* Setup misses by 15.0 ps, on the HB1xp67 split above. The ECO with the HB
-  cells kept for hold repair (commit b7d4ba0) has not been through sign-off.
+* Setup misses by 15.0 ps in run 13's sign-off, on the HB1xp67 split above.
+  With the HB cells kept for hold (run 14), the ECO's own timing leaves one
+  endpoint at -10.2 ps, which has not been through sign-off.
 * ``--release`` was not run.

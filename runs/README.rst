@@ -155,6 +155,17 @@ Liberty and is an estimate throughout.
      - 0
      - 0 router markers; deck: no judged item fails
      - 98,636 cells, 56.4% of the core
+   * - 14
+     - 4a6dce4, flow 1a60c82 with b7d4ba0: run 12's build through detailed
+       routing, the ECO alone
+     - ECO (no sign-off)
+     - -10.2 (the ECO's extraction), one endpoint
+     - -10.2 (same)
+     - not kept
+     - +5.0 ps (the ECO's extraction)
+     - 0
+     - 0 router markers
+     - not kept
 
 Records
 -------
@@ -181,5 +192,6 @@ Records
 * ``08-release-run.rst``: stage one's fence sized for its buffers, the ECO's
   repair and reroute, and the release run's sign-off (run 12).
 * ``09-eco-on-run-12.rst``: the ECO again on run 12's routed database with
-  port buffers, load splitting and more setup margin, and the HB delay cell
-  that setup repair put on the worst path in both runs (run 13).
+  port buffers, load splitting and more setup margin, the HB delay cell
+  that setup repair put on the worst path in runs 12 and 13, and the ECO
+  without it (runs 13 and 14).

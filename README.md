@@ -39,8 +39,12 @@ six times the tools' usual time) and, for the first time in a whole run,
 the register comparison pass. Both runs' worst path runs through an
 HB1xp67 delay cell that the ECO's setup repair used as a split buffer, on a
 net that had no wire while it judged the split. The ECO now frees the HB
-cells for hold repair only (commit b7d4ba0), which has not been through
-sign-off. The pending list holds run 13's setup miss.
+cells for hold repair only (commit b7d4ba0). Run 14 ran that ECO alone on
+run 12's routed database: by the ECO's own timing on extracted wires,
+which matched sign-off's worst setup figure in runs 12 and 13, one
+endpoint (`u_correlator.in_re[30]`) misses by 10.2 ps and every other one
+has +2.5 ps or more. Run 14 has had no sign-off. The pending list holds run
+13's setup miss.
 
 Layout figures below are the release run's, run 12 (record in
 `runs/08-release-run.rst`; run 13 in `runs/09-eco-on-run-12.rst`), and RTL
@@ -130,15 +134,20 @@ Changes since 1.0, each for a miss of run 12:
 - Sign-off gives each tool six times its usual time.
 
 Run 13 shows the first three ECO changes and the sign-off change on run 12's
-database. The HB cell change has not been through sign-off, and the scan
+database, and run 14 the HB cell change without sign-off. The scan
 stitching and scan swap changes act before placement and have been through
 CI only.
 
 Open, in the order the next run should take them:
 
 1. Setup: 15.0 ps on 5 endpoints in run 13, through an HB1xp67 split buffer
-   of the ECO's setup repair. The ECO now keeps the HB cells for hold
-   repair; a whole run should show that setup closes.
+   of the ECO's setup repair. Without it (run 14) one correlator endpoint
+   is left at -10.2 ps: its launch flop's output could not be buffered, its
+   capture flop is clocked 48.6 ps earlier, and the reroute of every net
+   took 30 ps from what the repair had reached. Three ECO attempts (runs 12,
+   13 and 14) have missed it. The next is a second repair round on the
+   rerouted database with an incremental route of the touched nets, or
+   useful skew on that capture flop's leaf.
 2. A whole run from an empty build with every change since 1.0, then
    `signoff run signoff/prach.toml --release` if it passes.
 
