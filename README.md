@@ -13,13 +13,14 @@ implemented flat in ASAP7 with OpenROAD-flow-scripts.
 run: `make signoff SIGNOFF_ARGS="--record -j 12"` on a clean clone of
 commit ace022d into an empty build folder (RTL 4a6dce4). It went from RTL to
 GDS in 3 h 4 min, with no router marker after detailed routing or after the
-ECO's reroute, and gave SIGNOFF FAIL: 23 checks pass, and every miss is in
-`signoff/pending` with its figure and cause:
+ECO's reroute, and gave SIGNOFF FAIL: 23 checks pass, and every miss was
+in 1.0's `signoff/pending` with its figure and cause:
 
 - Setup misses by 13.3 ps at SS in func and capture on 8 endpoints, five
   in the IFFT's twiddle multipliers and three at the correlator's `in_re`.
-  The ECO repaired them to +5.7 ps and then routed every signal net again,
-  and the new wires took back 19 ps.
+  The ECO's repair had them at +5.7 ps before it routed every signal net
+  again, and the worst of them runs through a delay cell that the repair
+  put in as a split buffer (see below).
 - `scan_in[3]` and `scan_in[15]` have no port buffer, which the electrical
   check refuses, and `scan_in[15]` misses hold in shift by 2.3 ps. The
   placer buffers the ports before the scan chains are stitched, when these
@@ -47,7 +48,7 @@ has +2.5 ps or more. Run 14 has had no sign-off. The pending list holds run
 13's setup miss.
 
 Layout figures below are the release run's, run 12 (record in
-`runs/08-release-run.rst`; run 13 in `runs/09-eco-on-run-12.rst`), and RTL
+`runs/08-release-run.rst`; runs 13 and 14 in `runs/09-eco-on-run-12.rst`), and RTL
 figures come from commit 4a6dce4 or 4adce20 as a row says.
 
 **RTL freeze:** the RTL is frozen at commit 4a6dce4, the last commit that
