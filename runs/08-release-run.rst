@@ -61,7 +61,9 @@ buffer, and hold repair put 3 buffers on a phase table's ``wd_in``. The
 wires of all 99,578 signal nets were then removed and routed again from the
 global route's guides: 26,035 markers in iteration 0 and none after
 iteration 7, in 30.5 minutes. With the new wires the worst setup slack fell
-back to -13.3 ps, 19 ps below what the repair had reached. ``repair_design``
+back to -13.3 ps, 19 ps below what the repair had reached. The worst path
+runs through an HB1xp67 delay cell that the repair put in as a split
+buffer, which runs 13 and 14 traced (``09-eco-on-run-12.rst``). ``repair_design``
 read wire load models with the extracted parasitics in (EST-0027) and found
 one net over its slew limit. Its one buffer was the one that mattered,
 because sign-off's slew items all pass.
