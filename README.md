@@ -167,8 +167,8 @@ coverage and mutant checks beside the flow, takes the design through global
 placement, then checks the placed database for unconstrained endpoints,
 unmatched constraints, illegal macros, unconnected supplies and the FIFO
 pointer bounds, runs `signoff run signoff/prach.toml --early` on it, and
-holds it to the floorplan and scan targets. It took 1,046 s on a clean
-clone of commit ace022d. Coverage (90% of lines and branches) is part of it.
+holds it to the floorplan and scan targets. It took 834 s on a clean clone
+of commit bee6bea. Coverage (90% of lines and branches) is part of it.
 
 The whole sign-off is a separate command, too long for CI (about three hours
 on 8 to 12 threads):
