@@ -204,7 +204,7 @@ own-checks: $(OWN_CHECKS)
 # Scan chain table of doc/scan.rst, traced again on the final database and
 # compared with the committed one. SCAN_RUN is the run that the table names.
 .PHONY: scan-doc
-SCAN_RUN ?= run 12
+SCAN_RUN ?= run 15
 
 scan-doc: finish
 	$(ORFS) run RUN_SCRIPT=scripts/scan_chain_table.py RUN_LOG_NAME_STEM=scan_doc \
