@@ -158,7 +158,7 @@ synchronizes ``scan_en`` in two flops, sets the first pulse flag one edge
 later, and its ICG takes that flag in the low phase that follows, so the pair
 comes on the third and fourth edge after the edge at which the first
 synchronizer flop sees the fall. The OCC's control flops are clocked within
-1.5 ps of its ICG (static timing of run 12 at SS), and the ``scan_en`` input
+1.4 ps of its ICG (static timing of run 15 at SS), and the ``scan_en`` input
 has its own buffer delay, so on the pins the launch edge is edge 4 or 5
 depending on the corner and on where in the cycle ``scan_en`` falls. A
 synchronizer flop that resolves late moves the pair one more edge later.
@@ -183,19 +183,19 @@ synchronizer flop that resolves late moves the pair one more edge later.
      - 6.3 ns
      - 8.7 ns
    * - output edge after the pin edge, rise and fall, SS
-     - 102.0 ps, 112.2 ps
-     - 90.7 ps, 100.6 ps
+     - 100.7 ps, 110.4 ps
+     - 90.5 ps, 100.1 ps
    * - output edge after the pin edge, rise and fall, FF
-     - 64.4 ps, 66.5 ps
-     - 56.4 ps, 57.7 ps
+     - 63.0 ps, 64.8 ps
+     - 55.9 ps, 57.1 ps
 
 The output delays are the static-timing latency from the clock pin through
-the trunk, the ICG and the OR cell of each OCC on the final database of run 12
-(flow commit ace022d), without the variation derate, late at SS and early at
+the trunk, the ICG and the OR cell of each OCC on the final database of run 15
+(flow commit 72a7c2b), without the variation derate, late at SS and early at
 FF as the simulation below uses them. Because the rise and fall delays
-differ, a clean functional pulse leaves the OCC with its high phase 10.1 ps
-longer and its low phase 10.1 ps shorter than half a period at SS (clk_core,
-10.0 ps on clk_rx). Every pulse of the clock, in any mode, carries this
+differ, a clean functional pulse leaves the OCC with its high phase 9.7 ps
+longer and its low phase 9.7 ps shorter than half a period at SS (clk_core,
+9.6 ps on clk_rx). Every pulse of the clock, in any mode, carries this
 duty-cycle distortion of its path.
 
 Mode changes
@@ -222,9 +222,9 @@ signoff`` runs it among the project's own checks. The run has three steps:
    session (SS and FF Liberty, the extracted SPEF and the final SDC) and
    writes the SDF of the whole block. It lists every instance under
    ``u_occ_core``, ``u_occ_rx`` and ``u_switch_cfg`` with its whole fan-in back
-   to the ports, which is 146 cells in run 12: the 41 OCC and switch cells,
+   to the ports, which is 130 cells in run 15: the 41 OCC and switch cells,
    the clock trees from the three clock pins to the ICGs and to the control
-   flops (with two delay buffers ahead of the switch's scan_clk gate), and the
+   flops (with three delay buffers ahead of the switch's scan_clk gate), and the
    buffers of the mode inputs. It also writes the latency of
    every clock at every output pin of these cells, without the variation
    derate, because SDF carries none.
@@ -249,8 +249,8 @@ six TIELO cells have no timing arcs. Icarus cannot read the kit's COND
 expressions, so the cut drops them, and the six ICGs and two AO21 cells keep
 only the unconditional delay of each arc. The AO21 cells sit in the pulse
 logic, not on a clock path. At the ICGs the state-dependent falling delay
-differs from the unconditional one by up to 0.09 ps at SS and at FF in
-run 12, so the phases at their outputs are taken from static timing of the
+differs from the unconditional one by up to 0.09 ps at SS and 0.08 ps at FF
+in run 15, so the phases at their outputs are taken from static timing of the
 same database:
 
 .. list-table::
@@ -263,25 +263,25 @@ same database:
      - FF high
      - FF low
    * - clk_core OCC functional gate, clk_core
-     - 459.29 ps
-     - 444.91 ps
-     - 453.52 ps
-     - 450.68 ps
+     - 459.00 ps
+     - 445.20 ps
+     - 453.25 ps
+     - 450.95 ps
    * - clk_rx OCC functional gate, clk_rx
-     - 627.58 ps
-     - 613.62 ps
-     - 621.22 ps
-     - 619.98 ps
+     - 627.43 ps
+     - 613.77 ps
+     - 621.14 ps
+     - 620.06 ps
    * - clk_cfg switch functional gate, clk_cfg
-     - 4007.45 ps
-     - 3992.55 ps
-     - 4001.35 ps
-     - 3998.65 ps
+     - 4007.57 ps
+     - 3992.43 ps
+     - 4001.64 ps
+     - 3998.36 ps
    * - scan gates, scan_clk
-     - 4982.06 ps or more
-     - 4982.06 ps or more
-     - 4995.60 ps or more
-     - 4995.60 ps or more
+     - 4978.90 ps or more
+     - 4978.90 ps or more
+     - 4995.30 ps or more
+     - 4995.30 ps or more
 
 The bench expects each output to be a copy of its source clock delayed by the
 static-timing latency at that output, edge for edge. Icarus applies SDF values
@@ -319,7 +319,7 @@ Results
 ~~~~~~~
 
 From the OCC simulation that ``make signoff`` ran on the final database of
-run 12 (flow commit ace022d), 64 runs per corner:
+run 15 (flow commit 72a7c2b), 64 runs per corner:
 
 .. list-table::
    :header-rows: 1
@@ -389,84 +389,81 @@ run 12 (flow commit ace022d), 64 runs per corner:
      - 4000
      - 4000
    * - shortest high phase (ps)
-     - 462.15
-     - 454.20
-     - 630.46
-     - 621.93
-     - 4010.34
-     - 4002.00
-   * - high phase of a clean pulse (ps)
-     - 462.22
-     - 454.19
-     - 630.55
-     - 621.92
+     - 461.75
+     - 453.92
+     - 630.16
+     - 621.78
      - 4010.41
-     - 4001.99
+     - 4002.24
+   * - high phase of a clean pulse (ps)
+     - 461.82
+     - 453.90
+     - 630.23
+     - 621.78
+     - 4010.48
+     - 4002.25
    * - shortest low phase (ps)
-     - 442.05
-     - 450.00
-     - 610.74
-     - 619.27
-     - 3989.66
-     - 3998.00
-   * - low phase of a clean pulse (ps)
-     - 441.98
-     - 450.01
-     - 610.65
-     - 619.28
+     - 442.45
+     - 450.28
+     - 611.04
+     - 619.42
      - 3989.59
-     - 3998.01
+     - 3997.76
+   * - low phase of a clean pulse (ps)
+     - 442.38
+     - 450.30
+     - 610.97
+     - 619.42
+     - 3989.52
+     - 3997.75
    * - largest offset from the expected edge (ps)
      - 0.08
      - 0.01
-     - 0.09
-     - 0.02
-     - 0.08
+     - 0.07
+     - 0.01
+     - 0.07
      - 0.01
 
 Every run passed. No mode change made a phase shorter than a clean functional
 pulse at the same output, within the 0.25 ps tolerance. The shortest phases
 fall below half a period only by the duty-cycle distortion of the clock path,
-10.1 ps at most on the OCCs (clk_core low phase at SS) and 10.3 ps on the
+9.7 ps at most on the OCCs (clk_core low phase at SS) and 10.4 ps on the
 clk_cfg switch, and every functional pulse carries the same distortion. The
 clk_cfg switch passes 384 more scan_clk pulses than the OCCs, one per
-capture. In run 12, where other checks of the sign-off run shared the
-machine, the FF timing session took about 92 s on two threads, and the cut,
-the compilation and the 128 simulations 49 s after it (from the times of
+capture. In run 15, where other checks of the sign-off run shared the
+machine, the FF timing session took about 55 s on two threads, and the cut,
+the compilation and the 128 simulations 27 s after it (from the times of
 their files).
 
-The same script fails on two broken copies of run 12's cut, each simulated
-with ``KEEP_CUT=1`` on two threads in about 20 s. With 20 ps added to the
-rise delay of the clk_core functional ICG in both SDF files it reported
-``rising edge from neither clock``, ``functional pulse missing`` and ``high
-phase of 442.15 ps, shorter than 462.22 ps`` at SS (434.20 ps against
-454.19 ps at FF), and no clk_core pair passed. With the three-input NAND that
+On run 12 the same script failed on two broken copies of that run's cut,
+each simulated with ``KEEP_CUT=1`` on two threads in about 20 s. With 20 ps
+added to the rise delay of the clk_core functional ICG in both SDF files it
+reported ``rising edge from neither clock``, ``functional pulse missing``
+and ``high phase of 442.15 ps, shorter than 462.22 ps`` at SS (434.20 ps
+against 454.19 ps at FF), and no clk_core pair passed. With the three-input NAND that
 forms the clk_core functional enable swapped for a two-input NAND without the
 second pulse flag it reported ``1 pulses after the scan_en fall, expected 2``
 on all 192 clk_core captures at each corner, and the SDF annotation failed
 with ``Could not find intermodpath`` for the removed input and ``is not a
 NAND3x1_ASAP7_75t_R`` for the cell. The clk_rx OCC and the clk_cfg switch
-passed in both copies, and the unchanged cut passed on the same setup.
+passed in both copies, and the unchanged cut passed on the same setup. The
+broken copies have not been made again from run 15's cut.
 
 Waveforms
 ~~~~~~~~~
 
 The tables below follow one clk_core and one clk_rx capture pattern of the
 first run at both corners. The pins are driven the same at SS and FF, and only
-the outputs move. The clk_core pair comes on pin edges 4 and 5 at both
-corners. The clk_rx pair comes on edges 5 and 6 at SS and on edges 4 and 5 at
-FF, so in this run the OCC takes the fall of ``scan_en`` one clk_rx edge
-later at SS. The scan_clk pulse for the
-clk_cfg flops reaches only the switch output.
+the outputs move. In this run both pairs come on pin edges 4 and 5 at both
+corners. The scan_clk pulse for the clk_cfg flops reaches only the switch
+output.
 
 .. Waveform tables start
 
 Generated by ``verify/occ/waveform_table.py`` from the traced run (seed 1) of
-``verify/occ/run.sh`` on the final database of run 12 (flow commit ace022d).
+``verify/occ/run.sh`` on the final database of run 15 (flow commit 72a7c2b).
 Times are from the fall of ``scan_en``, pins at the block's ports and outputs
-at the OR cell of each OCC and of the switch. In this run the clk_rx events
-come in another order at FF than at SS, so the rows follow SS, and each FF time
-is that of the same event.
+at the OR cell of each OCC and of the switch.
 
 .. list-table:: clk_core capture pattern
    :header-rows: 1
@@ -502,24 +499,24 @@ is that of the same event.
      - 3.339
    * - clk_core OCC output
      - rises
-     - 3.441
-     - 3.403
+     - 3.439
+     - 3.402
    * - clk_core OCC output
      - falls
-     - 3.903
-     - 3.857
+     - 3.901
+     - 3.855
    * - clk_core port
      - rising edge 5
      - 4.243
      - 4.243
    * - clk_core OCC output
      - rises
-     - 4.345
-     - 4.307
+     - 4.343
+     - 4.306
    * - clk_core OCC output
      - falls
-     - 4.807
-     - 4.761
+     - 4.805
+     - 4.760
    * - clk_core port
      - rising edge 6
      - 5.147
@@ -530,16 +527,16 @@ is that of the same event.
      - 79.886
    * - clk_cfg switch output
      - rises
-     - 80.072
-     - 79.999
+     - 80.095
+     - 80.010
    * - scan_clk
      - falls
      - 84.886
      - 84.886
    * - clk_cfg switch output
      - falls
-     - 85.093
-     - 85.005
+     - 85.119
+     - 85.016
    * - occ_core_en
      - falls
      - 164.228
@@ -554,24 +551,24 @@ is that of the same event.
      - 242.553
    * - clk_core OCC output
      - rises
-     - 242.660
+     - 242.661
      - 242.624
    * - clk_cfg switch output
      - rises
-     - 242.738
-     - 242.666
+     - 242.761
+     - 242.677
    * - scan_clk
      - falls
      - 247.553
      - 247.553
    * - clk_core OCC output
      - falls
-     - 247.672
+     - 247.673
      - 247.628
    * - clk_cfg switch output
      - falls
-     - 247.760
-     - 247.672
+     - 247.786
+     - 247.683
 
 .. list-table:: clk_rx capture pattern
    :header-rows: 1
@@ -605,6 +602,14 @@ is that of the same event.
      - rising edge 4
      - 4.134
      - 4.134
+   * - clk_rx OCC output
+     - rises
+     - 4.225
+     - 4.190
+   * - clk_rx OCC output
+     - falls
+     - 4.855
+     - 4.812
    * - clk_rx port
      - rising edge 5
      - 5.376
@@ -612,39 +617,31 @@ is that of the same event.
    * - clk_rx OCC output
      - rises
      - 5.466
-     - 4.191
+     - 5.431
    * - clk_rx OCC output
      - falls
-     - 6.097
-     - 4.813
+     - 6.096
+     - 6.053
    * - clk_rx port
      - rising edge 6
      - 6.617
      - 6.617
-   * - clk_rx OCC output
-     - rises
-     - 6.707
-     - 5.432
-   * - clk_rx OCC output
-     - falls
-     - 7.338
-     - 6.054
    * - scan_clk
      - rises
      - 73.249
      - 73.249
    * - clk_cfg switch output
      - rises
-     - 73.435
-     - 73.363
+     - 73.458
+     - 73.373
    * - scan_clk
      - falls
      - 78.249
      - 78.249
    * - clk_cfg switch output
      - falls
-     - 78.457
-     - 78.368
+     - 78.483
+     - 78.379
    * - occ_rx_en
      - falls
      - 162.317
@@ -659,12 +656,12 @@ is that of the same event.
      - 233.960
    * - clk_rx OCC output
      - rises
-     - 234.104
+     - 234.105
      - 234.058
    * - clk_cfg switch output
      - rises
-     - 234.146
-     - 234.074
+     - 234.169
+     - 234.084
    * - scan_clk
      - falls
      - 238.960
@@ -675,8 +672,8 @@ is that of the same event.
      - 239.063
    * - clk_cfg switch output
      - falls
-     - 239.167
-     - 239.079
+     - 239.193
+     - 239.090
 
 .. Waveform tables end
 
@@ -688,5 +685,5 @@ timing checks, so setup and hold of the OCC flops and the ICG enables rest on
 static timing of the same database. The clock tree from each OCC output to its
 flops is not simulated, and its duty-cycle distortion and minimum pulse width
 are left to static timing. The delays are nominal at each corner, without the
-5% variation derate of sign-off. Run 12's extraction wrote the same parasitics
+5% variation derate of sign-off. Run 15's extraction wrote the same parasitics
 for SS and FF, so the two SDF files differ only in the cell libraries.
