@@ -146,7 +146,8 @@ Budgets
      - Utilization at the floorplan and the global-route congestion map of the
        corridor. In run 11 the corridor's west end overflowed, where the
        ``pass_in`` buffers stood outside a full stage-one fence. The fence
-       was widened to hold them, and run 12's global route has no overflow.
+       was widened to hold them, and the global routes of runs 12 and 15
+       have no overflow.
    * - R14
      - clk_core port registers on three edges. Within the 80 ps skew limit a
        group 80 ps late is 71 ps from the mean, against 45 ps allowed.
@@ -240,9 +241,9 @@ and the flow are fixed for each.
      - Both pointers that cross into clk_rx are bounded at 904.2 ps in func
        and capture, and in the flow's constraints. Handshake data keeps the
        capturing period.
-     - Sign-off's slack on those paths (run 10), and the pointer check of
-       ``scripts/check_placed.tcl`` in CI, which fails on a copy of the
-       constraints with the old bound.
+     - Sign-off's slack on those paths (runs 10 and 15), and the pointer
+       check of ``scripts/check_placed.tcl`` in CI, which fails on a copy of
+       the constraints with the old bound.
    * - R17
      - Double-width clock trunks break the kit's width rules: run 9 has 24
        router markers and 31 deck markers on them. The width table of M4 to
@@ -251,9 +252,9 @@ and the flow are fixed for each.
      - medium
      - Trunk and distribution nets keep the minimum width with double
        spacing.
-     - Detailed routing and sign-off's routing and DRC checks. Run 10's and
-       run 12's detailed routes ended with no marker, and sign-off routing
-       and the deck's judged items passed in both.
+     - Detailed routing and sign-off's routing and DRC checks. The detailed
+       routes of runs 10, 12 and 15 ended with no marker, and sign-off
+       routing and the deck's judged items passed in each.
    * - R18
      - The builder's balancing put seven BUFx12 (147 ps) on the ungated flops
        to match the gated ones, and run 9 reached 412.9 ps on clk_core and
@@ -263,9 +264,9 @@ and the flow are fixed for each.
        specification's clock trees), with the clock pins and the scan_clk
        entry placed for it.
      - ``make check-clocks`` at the tree step and ``make clocks-final`` on
-       the routed database. Run 12: clk_core 254.3 to 290.6 ps at SS,
-       scan_clk 260.0 to 296.7 ps over all trees in shift (run 10: 256.0 to
-       293.0 and 256.5 to 300.4).
+       the routed database. Run 15: clk_core 254.7 to 288.3 ps at SS,
+       scan_clk 262.4 to 303.8 ps over all trees in shift (run 12: 254.3 to
+       290.6 and 260.0 to 296.7).
    * - R19
      - The grid's M5 to M8 via stacks put 1.5 um tall M6 pads under every
        M8 strap (239 M6.W.2 markers against a 0.64 um maximum), and their V6
@@ -278,9 +279,9 @@ and the flow are fixed for each.
        the drop from 2.13% and 2.21% to 3.00% and 3.30%, over the 2.5%
        limit, all of it at the SRAM macros, which met only one or two of
        the 5.4 um straps. Each macro now has its own M5 straps, a pair every
-       1.08 um, stacked to M8 with the same 8-row stacks. Run 12, routed
-       with them, drops 1.52% on VDD and 1.82% on VSS, and the deck's M6
-       and V7 items pass.
+       1.08 um, stacked to M8 with the same 8-row stacks. Runs 12 and 15,
+       routed with them, drop 1.52% and 1.50% on VDD and 1.82% on VSS, and
+       the deck's M6 and V7 items pass.
 
 Clock plan review
 -----------------

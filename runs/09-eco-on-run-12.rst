@@ -119,8 +119,12 @@ whose SDFHx1 drives 11.4 fF with a 118 ps slew (114 ps to QN), and runs
 through 21 SLVT gates of the multiplier's carry chain. Its capture flop is
 clocked 48.6 ps before its launch flop (223.7 against 272.2 ps). The repair
 could not buffer the launch flop's output (RSZ-0075 on that QN in every run)
-and had the path at +20.4 ps before the reroute, so the new wires took 30 ps.
-Run 14 has no sign-off run, no GDS and no own checks.
+and had the path at +20.4 ps before the reroute. Run 16 later showed that
+this +20.4 ps was the repair's estimate on the nets it had changed: timed on
+an extraction of run 14's routed database, the path was at -12.4 ps before
+the ECO, and the reroute left both clock arrivals within 0.5 ps
+(``10-whole-run-15.rst``). Run 14 has no sign-off run, no GDS and no own
+checks.
 
 What failed or was not checked
 ------------------------------

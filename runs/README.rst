@@ -166,6 +166,30 @@ Liberty and is an estimate throughout.
      - 0
      - 0 router markers
      - not kept
+   * - 15
+     - 4a6dce4, flow 72a7c2b from an empty build
+     - detailed route, ECO (nothing to repair), GDS and the whole sign-off
+       run
+     - +19.7 (extracted)
+     - 0
+     - +157.3 (extracted)
+     - 307 buffers after the tree, 132 at global route; +0.4 ps at FF in
+       shift (extracted)
+     - 0
+     - 0 router markers; deck: no judged item fails
+     - 98,330 cells, 56.3% of the core
+   * - 16
+     - 4a6dce4, flow of run 14 with a second ECO round (not merged): run
+       14's ECO database
+     - second ECO round, stopped in the incremental detailed route
+       (DRT-1231)
+     - -10.2 before the round, +15.2 by the repair's estimate
+     - not kept
+     - not kept
+     - +5.0 ps (run 14's extraction)
+     - 0
+     - 377 markers in iteration 0, 374 in iteration 1
+     - not kept
 
 Records
 -------
@@ -195,3 +219,6 @@ Records
   port buffers, load splitting and more setup margin, the HB delay cell
   that setup repair put on the worst path in runs 12 and 13, and the ECO
   without it (runs 13 and 14).
+* ``10-whole-run-15.rst``: the fixes since 1.0 from an empty build, the ECO
+  with nothing to repair, the sign-off (run 15), and a second ECO round on
+  run 14's database with what it showed about the ECO's repair (run 16).

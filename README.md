@@ -9,57 +9,40 @@ timing offset and power. The block runs clk_core at 1105.92 MHz, clk_rx at
 805.664 MHz and clk_cfg at 125 MHz, has two OCCs and nine SRAM macros, and is
 implemented flat in ASAP7 with OpenROAD-flow-scripts.
 
-**Status: not signed off.** Release 1.0 was built by run 12, the release
-run: `make signoff SIGNOFF_ARGS="--record -j 12"` on a clean clone of
-commit ace022d into an empty build folder (RTL 4a6dce4). It went from RTL to
-GDS in 3 h 4 min, with no router marker after detailed routing or after the
-ECO's reroute, and gave SIGNOFF FAIL: 23 checks pass, and every miss was
-in 1.0's `signoff/pending` with its figure and cause:
+**Status: signed off.** Run 15 took commit 72a7c2b (RTL 4a6dce4) from a
+clean clone into an empty build folder through `make route` and then `make
+signoff SIGNOFF_ARGS="--record -j 12"` in the same clone. Setup and hold
+close in func, shift and capture at SS, TT and FF with extracted parasitics
+and 5% OCV (setup +19.7 ps, hold +0.4 ps), and every other check of the
+sign-off command and every one of the project's own checks passed. Its
+verdict was SIGNOFF FAIL only because nothing failed any more under the last
+pending row, run 13's setup miss. That row was removed in commit 3f20952,
+which changes nothing that a stage reads, and `make signoff
+SIGNOFF_ARGS="--release -j 12"` then ran the sign-off command again on run
+15's build: SIGNOFF PASS, with 29 checks passing and the project's own
+checks all passing.
 
-- Setup misses by 13.3 ps at SS in func and capture on 8 endpoints, five
-  in the IFFT's twiddle multipliers and three at the correlator's `in_re`.
-  The ECO's repair had them at +5.7 ps before it routed every signal net
-  again, and the worst of them runs through a delay cell that the repair
-  put in as a split buffer (see below).
-- `scan_in[3]` and `scan_in[15]` have no port buffer, which the electrical
-  check refuses, and `scan_in[15]` misses hold in shift by 2.3 ps. The
-  placer buffers the ports before the scan chains are stitched, when these
-  inputs have no load yet.
-- Two reset tests on the final netlist gave no verdict within the command's
-  20 minutes, because another run shared the machine (each needs about 18
-  minutes alone).
-- The register comparison with the RTL fails in the whole run and passes
-  when run alone, which is listed as a fault of the command.
-- The IR check failed only on a pending row that the run made stale: the
-  drop is 1.52% on VDD and 1.82% on VSS against 2.5%.
+Run 15 is the first whole run with every change made for release 1.0's
+misses (run 12): a buffer on every scan input, the Gray pointer bound kept
+whole through the scan swap, the ECO's port buffers, load splitting, setup
+margin and HB cell rule, and six times the tools' usual time at sign-off.
+Its ECO found nothing to repair on the routed database, so no net was
+routed a second time.
 
-Since 1.0, run 13 took run 12's routed database through the ECO and
-sign-off again with the fixes for these misses (commit 1a60c82). Its only
-miss is setup, by 15.0 ps on 5 endpoints: port buffers, hold, gatesim (with
-six times the tools' usual time) and, for the first time in a whole run,
-the register comparison pass. Both runs' worst path runs through an
-HB1xp67 delay cell that the ECO's setup repair used as a split buffer, on a
-net that had no wire while it judged the split. The ECO now frees the HB
-cells for hold repair only (commit b7d4ba0). Run 14 ran that ECO alone on
-run 12's routed database: by the ECO's own timing on extracted wires,
-which matched sign-off's worst setup figure in runs 12 and 13, one
-endpoint (`u_correlator.in_re[30]`) misses by 10.2 ps and every other one
-has +2.5 ps or more. Run 14 has had no sign-off. The pending list holds run
-13's setup miss.
-
-Layout figures below are the release run's, run 12 (record in
-`runs/08-release-run.rst`; runs 13 and 14 in `runs/09-eco-on-run-12.rst`), and RTL
-figures come from commit 4a6dce4 or 4adce20 as a row says.
+Layout figures below are run 15's (record in `runs/10-whole-run-15.rst`;
+release 1.0's run 12 in `runs/08-release-run.rst`, runs 13 and 14 in
+`runs/09-eco-on-run-12.rst`), and RTL figures come from commit 4a6dce4 or
+4adce20 as a row says.
 
 **RTL freeze:** the RTL is frozen at commit 4a6dce4, the last commit that
 changed `rtl/`. From here on an RTL change needs a reason from a report, a
-review finding or a failing test, given in its commit message. None of run
-12's misses calls for one. The die is 164.7 x 197.1 um (32,462 um2, against
-the 32,500 um2 limit) and the core 162.54 x 194.94 um (31,686 um2).
+review finding or a failing test, given in its commit message. The die is
+164.7 x 197.1 um (32,462 um2, against the 32,500 um2 limit) and the core
+162.54 x 194.94 um (31,686 um2).
 
 ![Final database](doc/images/final.png)
 
-*Flops of the final routed database of run 12, coloured by unit: ingress red,
+*Flops of the final routed database of run 15, coloured by unit: ingress red,
 rx registers pink, occasion buffer orange, pass-through black, correlator
 green, IFFT blue, detector brown, report queue yellow, core registers light
 blue; macros dark grey. Wires are not drawn. The picture of the global
@@ -67,41 +50,41 @@ placement of commit 833d829 is `doc/images/placed.png`.*
 
 ## Targets
 
-Layout figures are from run 12, the release run. "Sign-off" means the
-sign-off command's whole run in `make signoff` of run 12; "own" means the
-project's check in the same `make signoff`, on the same database.
+Layout figures are from run 15. "Sign-off" means the sign-off command's
+whole run in `make signoff` of run 15; "own" means the project's check in
+the same `make signoff`, on the same database.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Function (self-checking bench, 12 runs) | all pass | 18 of 18 items pass | sign-off bench, run 12 (RTL 4a6dce4) |
-| Function on the netlists | every bench run passes | 21 of 24 items pass; on the final netlist `rst_rx` and `rst_cfg` gave no verdict within 20 minutes and `occ` was then not run | sign-off gatesim, run 12: **fails** (time-out) |
-| Sustained rate | at most 128 clk_core cycles per root | 128 | sign-off bench, run 12 |
-| Coverage | 90% of lines and branches | 98.4% lines, 95.5% branches (in CI) | sign-off coverage, run 12 |
-| Mutants | 26 of 30, 14 of 20 in control | 93.3% (28 of 30), 85% in control (17 of 20); of the five survivors one is proved and one checked for 320 cycles, three stay listed as misses | sign-off mutants and own `make proofs`, run 12 |
-| OCC pulses | exactly two full-period pulses per capture trigger, no phase under half a period | 192 of 192 pairs per OCC at SS and FF, no phase at a mode change shorter than a clean pulse at the same output; the clean pulse's own low phase at SS is 442.05 ps on clk_core and 610.74 ps on clk_rx, 10.1 and 9.9 ps under half the period, from the clock path's rise and fall delays | own `make occ-sim` on the final netlist with SDF, run 12: passes against the clean pulse, not against half the period |
-| No unknown control output after reset | none | none in 4 seeds | own `make xcheck`, run 12 |
-| Scan shift through every chain, final netlist | every bit of 16 chains | 16 chains, 1,113 shift cycles, no wrong bit | own `make scan-final`, run 12 |
-| Setup at SS, FF and TT, every mode | WNS >= 0 | -13.3 ps at SS in func and capture, 8 endpoints (`u_ifft.stage_pair[0].lane_second.twiddle.lane_twiddle[1].u_twiddle.sum_re[30]`); shift +128.0 ps | sign-off slack, run 12: **fails** |
-| Hold at SS, FF and TT, every mode | WNS >= 0 | -2.3 ps at SS in shift on `scan_in[15]`; func and capture +4.4 ps at FF | sign-off slack, run 12: **fails** |
-| Insertion, pin to every flop and macro clock pin, SS late | at most 350 ps | clk_core 254.3 to 290.6 ps, clk_rx 213.5 to 240.6, clk_cfg 175.7 to 184.5, macro clock pins up to 295.7; scan_clk in shift 260.0 to 296.7 | own `make clocks-final`, run 12 |
-| Skew per domain, every mode | at most 80 ps | clk_core 36.2 ps at SS; clk_rx 27.1; clk_cfg 8.8; scan_clk over all trees in shift 36.7 | own `make clocks-final`, run 12 |
-| Port registers from their domain's mean (R14) | within 25 ps | clk_core -10.7 ps at SS and +10.9 at FF; clk_rx -5.3; clk_cfg +4.2; scan_clk in shift -18.4 | own `make clocks-final`, run 12 |
-| Clock slew at TT | at most 60 ps | none of 19,356 clock pins over, worst 56.6 ps at `core_clock_tree_1_10/A` | own `make clocks-final`, run 12 |
-| Slew, capacitance, fanout (Liberty and SDC) | none over | none over; port buffers missing on `scan_in[3]` and `scan_in[15]` | sign-off electrical, run 12: **fails** on the port buffers |
-| Routing on M1 to M7, M8 and M9 power | no router marker, no open or short | no marker after detailed routing or after the ECO's reroute; sign-off routing passes | detailed route, ECO and sign-off routing, run 12 |
-| GDS equal to the database | all shapes | passes | sign-off lvs, run 12 |
-| Final netlist equal to the synthesized one | proved | passes (compared with scan_en at 0) | sign-off equiv, run 12 |
-| RTL against the final netlist | every register | in the whole run, 1,214 registers differ or have no partner, as in run 10; run alone on the same database (`signoff run --only rtl`) every item passes, with 5 of 47,984 compare points on random cycles | sign-off rtl, run 12: **fails** in the whole run, listed as a fault of the command |
-| Clock-domain crossings | every crossing listed and structured | 13 of 13 items pass | sign-off crossings, run 12 |
-| SLVT share | at most 28% of cells | 11.4% (11,252 of 98,620 cells) | own `make cells-final`, run 12 |
-| Aspect ratio | about 1.2:1, long side north-south | 164.7 x 197.1 um die, 1.20:1 | own `make floorplan-final`, run 12 |
-| Starting utilization | 53% | 53.0% at the floorplan; 56.0% of the core in cells and macros after routing | own `make floorplan-final` and `make cells-final`, run 12 |
-| Die area | at most 32,500 um2 | 32,462 um2 | sign-off goals, run 12 |
-| Placed instances | planned 100,000 cells (the first estimate of 50,000 did not hold at two lanes) | 98,620 cells after routing, fill, taps and decaps aside | sign-off placement, run 12 |
-| Power at the workload | recorded | 97.9 mW, of which SRAM macros 54.5 mW (an estimate) and clock 10.8 mW; sign-off power passes | sign-off power, run 12 |
-| Static IR drop per rail, bump feed points | at most 2.5% | VDD 1.52% (10.62 mV) at the occasion buffer's slice 0 macro, VSS 1.82% (12.77 mV) at slice 3 (the macros' power is an estimate) | sign-off ir, run 12 (the check failed only on a stale pending row) |
-| DRC (the kit's deck) | clean | every judged item passes; the deck ran on 68 of the die's 340 windows, and 30,150 markers lie in 15 rules that stock blocks break too, which are not judged | sign-off drc, run 12 |
-| Whole sign-off run | completes in all three modes | completed in func, shift and capture at SS, TT and FF: SIGNOFF FAIL, 23 checks pass, gatesim and ir fail, rtl, slack and electrical are open | `make signoff`, run 12 |
+| Function (self-checking bench, 12 runs) | all pass | 18 of 18 items pass | sign-off bench, run 15 (RTL 4a6dce4) |
+| Function on the netlists | every bench run passes | 24 of 24 items pass, synthesized and final netlists | sign-off gatesim, run 15 |
+| Sustained rate | at most 128 clk_core cycles per root | 128 | sign-off bench, run 15 |
+| Coverage | 90% of lines and branches | 98.4% lines, 95.5% branches (in CI too) | sign-off coverage, run 15 |
+| Mutants | 26 of 30, 14 of 20 in control | 93.3% (28 of 30), 85% in control (17 of 20); of the five survivors one is proved and one checked for 320 cycles, three stay listed as misses | sign-off mutants and own `make proofs`, run 15 |
+| OCC pulses | exactly two full-period pulses per capture trigger, no phase under half a period | 192 of 192 pairs per OCC at SS and FF, no phase at a mode change shorter than a clean pulse at the same output; the clean pulse's own shortest low phase at SS is 442.45 ps on clk_core and 611.04 ps on clk_rx, 9.7 and 9.6 ps under half the period, from the clock path's rise and fall delays | own `make occ-sim` on the final netlist with SDF, run 15: passes against the clean pulse, not against half the period |
+| No unknown control output after reset | none | none in 4 seeds | own `make xcheck`, run 15 |
+| Scan shift through every chain, final netlist | every bit of 16 chains | 16 chains, 1,113 shift cycles, no wrong bit | own `make scan-final`, run 15 |
+| Setup at SS, FF and TT, every mode | WNS >= 0 | +19.7 ps at SS in func and capture (`u_ifft.stage_pair[0].ram_delay.u_delay.two_lanes.held_in[29]`); shift +109.7 ps | sign-off slack, run 15 |
+| Hold at SS, FF and TT, every mode | WNS >= 0 | +0.4 ps at FF in shift (`scan_in[2]` to `u_detector.floor_sum[10]`); func and capture +0.7 ps at FF | sign-off slack, run 15 |
+| Insertion, pin to every flop and macro clock pin, SS late | at most 350 ps | clk_core 254.7 to 288.3 ps, clk_rx 218.2 to 243.7, clk_cfg 177.8 to 186.2, macro clock pins up to 295.9; scan_clk in shift 262.4 to 303.8 | own `make clocks-final`, run 15 |
+| Skew per domain, every mode | at most 80 ps | clk_core 33.7 ps at SS; clk_rx 25.5; clk_cfg 8.4; scan_clk over all trees in shift 41.3 | own `make clocks-final`, run 15 |
+| Port registers from their domain's mean (R14) | within 25 ps | clk_core -9.4 ps at SS and +8.0 at FF; clk_rx -5.4; clk_cfg +4.7; scan_clk in shift +21.4 | own `make clocks-final`, run 15 |
+| Clock slew at TT | at most 60 ps | none of 19,376 clock pins over, worst 55.4 ps at `core_clock_tree_1_11/A` | own `make clocks-final`, run 15 |
+| Slew, capacitance, fanout (Liberty and SDC) | none over | none over, every input with its port buffer | sign-off electrical, run 15 |
+| Routing on M1 to M7, M8 and M9 power | no router marker, no open or short | no marker after detailed routing; sign-off routing passes (0 of 99,333 signal nets open) | detailed route and sign-off routing, run 15 |
+| GDS equal to the database | all shapes | passes | sign-off lvs, run 15 |
+| Final netlist equal to the synthesized one | proved | passes (compared with scan_en at 0) | sign-off equiv, run 15 |
+| RTL against the final netlist | every register | passes: 15,648 of 15,653 registers' next states proved, the rest with no difference in 64 random runs of 20,000 cycles | sign-off rtl, run 15 |
+| Clock-domain crossings | every crossing listed and structured | 13 of 13 items pass | sign-off crossings, run 15 |
+| SLVT share | at most 28% of cells | 10.9% (10,767 of 98,330 cells) | own `make cells-final`, run 15 |
+| Aspect ratio | about 1.2:1, long side north-south | 164.7 x 197.1 um die, 1.20:1 | own `make floorplan-final`, run 15 |
+| Starting utilization | 53% | 53.0% at the floorplan; 55.9% of the core in cells and macros after routing | own `make floorplan-final` and `make cells-final`, run 15 |
+| Die area | at most 32,500 um2 | 32,462 um2 | sign-off goals, run 15 |
+| Placed instances | planned 100,000 cells (the first estimate of 50,000 did not hold at two lanes) | 98,330 cells after routing, fill, taps and decaps aside | sign-off placement, run 15 |
+| Power at the workload | recorded | 97.5 mW at TT, of which SRAM macros 54.5 mW (an estimate) and clock 10.9 mW; sign-off power passes | sign-off power, run 15 |
+| Static IR drop per rail, bump feed points | at most 2.5% | VDD 1.50% (10.49 mV) at the occasion buffer's slice 0 macro, VSS 1.82% (12.76 mV) at slice 3 (the macros' power is an estimate) | sign-off ir, run 15 |
+| DRC (the kit's deck) | clean | every judged item passes; the deck ran on 68 of the die's 340 windows, and 29,355 markers lie in 16 rules that stock blocks break too, which are not judged | sign-off drc, run 15 |
+| Whole sign-off run | SIGNOFF PASS in all three modes | run 15: completed in func, shift and capture at SS, TT and FF, 27 checks pass and slack failed only on its stale pending row; after that row was removed, the release run on run 15's build gave SIGNOFF PASS (29 checks) | `make signoff`, run 15, and `make signoff SIGNOFF_ARGS="--release -j 12"` on its build |
 
 The planned size is 100,000 cells, twice the specification's first
 estimate, because the IFFT needs about 4,000 delay-line flops and six
@@ -116,45 +99,30 @@ RTL of every unit (frozen), the self-checking bench with coverage (in CI),
 mutants and formal checks of the survivors, SDC for func, shift and capture,
 the flow from RTL to GDS with scan chains, clock trees built stage by stage,
 routing on M2 to M7 with no marker, a power grid to M9 with bump feed points,
-the ECO stage with its reroute, the hand-off views (`make views`), the OCC
-simulation on the final netlist, and the whole sign-off run in `make
-signoff` with the project's own checks beside it. Run 12 closed static IR
-drop (R19), clock slew at TT, the west end of the pass-through corridor, and
-every slew, capacitance and fanout limit, beside run 10's closure of clock
-insertion and skew in every mode (R18), the trunks' width rule (R17) and the
-FIFO pointer bound (R16).
+the ECO stage, the hand-off views (`make views`), the OCC simulation on the
+final netlist, and the whole sign-off run in `make signoff` with the
+project's own checks beside it. Run 15 closed setup and hold in every mode
+and corner, and the port buffers of the scan inputs, beside run 12's closure
+of static IR drop (R19), clock slew at TT and the pass-through corridor's
+west end, and run 10's closure of clock insertion and skew in every mode
+(R18), the trunks' width rule (R17) and the FIFO pointer bound (R16).
+`signoff/pending` is empty and has been removed.
 
-Changes since 1.0, each for a miss of run 12:
+Still open or thin:
 
-- The ECO buffers inputs that meet logic directly, splits nets whose
-  extracted slew is over the limit, keeps 20 ps of setup margin, and frees
-  the HB delay cells for hold repair only.
-- Scan stitching gives every scan input a buffer of its own.
-- The scan swap no longer leaves the Gray pointer bound without its `-to`
-  list in the flow's written constraints.
-- Sign-off gives each tool six times its usual time.
-
-Run 13 shows the first three ECO changes and the sign-off change on run 12's
-database, and run 14 the HB cell change without sign-off. The scan
-stitching and scan swap changes act before placement and have been through
-CI only.
-
-Open, in the order the next run should take them:
-
-1. Setup: 15.0 ps on 5 endpoints in run 13, through an HB1xp67 split buffer
-   of the ECO's setup repair. Without it (run 14) one correlator endpoint
-   is left at -10.2 ps: its launch flop's output could not be buffered, its
-   capture flop is clocked 48.6 ps earlier, and the reroute of every net
-   took 30 ps from what the repair had reached. Three ECO attempts (runs 12,
-   13 and 14) have missed it. The next is a second repair round on the
-   rerouted database with an incremental route of the touched nets, or
-   useful skew on that capture flop's leaf.
-2. A whole run from an empty build with every change since 1.0, then
-   `signoff run signoff/prach.toml --release` if it passes.
-
-Three of the five surviving mutants have no test or proof and stay listed as
-misses in `doc/verification.rst`; one is proved and one is checked for 320
-cycles.
+- Hold in shift has +0.4 ps at FF on `scan_in[2]`, the smallest margin of
+  the run. A new placement can take it below zero.
+- When the ECO has to repair, it routes every signal net again, and its
+  setup repair judges the nets it changes on estimates. In runs 12 to 14
+  that left setup misses of 10 to 15 ps. A second round that routes only
+  the touched nets stopped with DRT-1231 on run 14's database (run 16), as
+  an incremental route had on run 10's. Run 15 needed no repair.
+- Three of the five surviving mutants have no test or proof and stay listed
+  as misses in `doc/verification.rst`; one is proved and one is checked for
+  320 cycles.
+- The OCC's clean pulses have low phases 9.7 ps (clk_core) and 9.6 ps
+  (clk_rx) under half the period at SS, from the clock path's rise and fall
+  delays, so `make occ-sim` judges mode changes against the clean pulse.
 
 ## Building and testing
 
@@ -170,8 +138,8 @@ pointer bounds, runs `signoff run signoff/prach.toml --early` on it, and
 holds it to the floorplan and scan targets. It took 834 s on a clean clone
 of commit bee6bea. Coverage (90% of lines and branches) is part of it.
 
-The whole sign-off is a separate command, too long for CI (about three hours
-on 8 to 12 threads):
+The whole sign-off is a separate command, too long for CI (two to three
+hours on 8 to 12 threads; run 15 took 1 h 52 min):
 
     make signoff
 
@@ -232,16 +200,18 @@ KLayout's Python module (`$PYTHON_EXE`) and Python 3 with NumPy.
 
 ## Release
 
-Release 1.0 is commit 74ebd24. Its RTL, constraints, flow and sign-off
-configuration are those of commit ace022d, which run 12, the release run,
-built from a clean clone into an empty build folder (`make signoff
-SIGNOFF_ARGS="--record -j 12"`, record in `runs/08-release-run.rst`, figures
-in `runs/signoff.csv`). The commits between the two add only the run's
-records and documents and change the run that `make scan-doc` names by
-default. Run 12 gave SIGNOFF FAIL, so 1.0 is not signed off, and `signoff
-run signoff/prach.toml --release` was not run on it. Its misses are listed
-in its README and in its `signoff/pending`. The hand-off views of 1.0 are
-those that `make views` writes from run 12's final database.
+Release 1.1 holds the RTL, constraints, flow and sign-off configuration of
+commit 3f20952, which differs from run 15's commit 72a7c2b only by the
+removed pending row and run 15's figures in `runs/signoff.csv`. The release
+run, `make signoff SIGNOFF_ARGS="--release -j 12"` on run 15's build at
+commit 3f20952, gave SIGNOFF PASS in 41 minutes (29 checks pass, among them
+the record check against run 15's figures; frozen, antenna, rebuilt, levels
+and faults have nothing to judge), and the project's own checks passed
+beside it. The hand-off views of 1.1 are those that `make views` writes from
+run 15's final database.
+
+Release 1.0 was commit 74ebd24, with the design of commit ace022d and run
+12's records. Run 12 gave SIGNOFF FAIL, so 1.0 was not signed off.
 
 ## Layout
 
