@@ -135,8 +135,8 @@ coverage and mutant checks beside the flow, takes the design through global
 placement, then checks the placed database for unconstrained endpoints,
 unmatched constraints, illegal macros, unconnected supplies and the FIFO
 pointer bounds, runs `signoff run signoff/prach.toml --early` on it, and
-holds it to the floorplan and scan targets. It took 834 s on a clean clone
-of commit bee6bea. Coverage (90% of lines and branches) is part of it.
+holds it to the floorplan and scan targets. It took 718 s on a clean clone
+of commit 9eb1b61. Coverage (90% of lines and branches) is part of it.
 
 The whole sign-off is a separate command, too long for CI (two to three
 hours on 8 to 12 threads; run 15 took 1 h 52 min):
@@ -200,15 +200,15 @@ KLayout's Python module (`$PYTHON_EXE`) and Python 3 with NumPy.
 
 ## Release
 
-Release 1.1 holds the RTL, constraints, flow and sign-off configuration of
-commit 3f20952, which differs from run 15's commit 72a7c2b only by the
-removed pending row and run 15's figures in `runs/signoff.csv`. The release
-run, `make signoff SIGNOFF_ARGS="--release -j 12"` on run 15's build at
-commit 3f20952, gave SIGNOFF PASS in 41 minutes (29 checks pass, among them
-the record check against run 15's figures; frozen, antenna, rebuilt, levels
-and faults have nothing to judge), and the project's own checks passed
-beside it. The hand-off views of 1.1 are those that `make views` writes from
-run 15's final database.
+Release 1.1 is commit 9eb1b61. It holds the RTL, constraints, flow and
+sign-off configuration of commit 3f20952, which differs from run 15's commit
+72a7c2b only by the removed pending row and run 15's figures in
+`runs/signoff.csv`. The release run, `make signoff SIGNOFF_ARGS="--release
+-j 12"` on run 15's build at commit 3f20952, gave SIGNOFF PASS in 41 minutes
+(29 checks pass, among them the record check against run 15's figures;
+frozen, antenna, rebuilt, levels and faults have nothing to judge), and the
+project's own checks passed beside it. The hand-off views of 1.1 are those
+that `make views` writes from run 15's final database.
 
 Release 1.0 was commit 74ebd24, with the design of commit ace022d and run
 12's records. Run 12 gave SIGNOFF FAIL, so 1.0 was not signed off.
