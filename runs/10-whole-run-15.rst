@@ -130,6 +130,25 @@ took 41 minutes and gave::
 The figures equal run 15's (setup +19.7 ps, hold +0.4 ps), and the
 project's own checks passed again beside it.
 
+Run 17: release 1.1 from an empty build
+---------------------------------------
+
+Run 17 took commit 9eb1b61, release 1.1, from a clean clone into an empty
+build folder in one command, ``make signoff SIGNOFF_ARGS="--release -j 12"``,
+in 1 h 32 min. Every stage ran on its pinned thread count, and the placed,
+tree, routed and final databases and the final netlist are byte for byte
+those of run 15. The two GDS files differ as files, which was not looked
+into further, and sign-off's lvs check passes on each. The ECO again found
+nothing to repair. Sign-off gave::
+
+    SIGNOFF PASS prach: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure of its report equals run 15's except the register
+comparison's simulation time, and the project's own checks all passed.
+Stage times were 225 s for synthesis, 61 s for the floorplan, 331 s for
+placement, 462 s for the tree step, 502 s for global routing, 1,605 s for
+detailed routing, 109 s for the ECO and 224 s for the final report and GDS.
+
 Run 16: a second ECO round on run 14's database
 -------------------------------------------------
 

@@ -191,6 +191,20 @@ Liberty and is an estimate throughout.
      - 377 markers in iteration 0, 374 in iteration 1
      - not kept
 
+   * - 17
+     - 4a6dce4, flow 9eb1b61 (release 1.1) from an empty build, with
+       ``--release``
+     - detailed route, ECO (nothing to repair), GDS and the whole sign-off
+       run: SIGNOFF PASS
+     - +19.7 (extracted)
+     - 0
+     - +157.3 (extracted)
+     - 307 buffers after the tree, 132 at global route; +0.4 ps at FF in
+       shift (extracted)
+     - 0
+     - 0 router markers; deck: no judged item fails
+     - 98,330 cells, 56.3% of the core (databases identical to run 15's)
+
 Records
 -------
 
@@ -221,4 +235,5 @@ Records
   without it (runs 13 and 14).
 * ``10-whole-run-15.rst``: the fixes since 1.0 from an empty build, the ECO
   with nothing to repair, the sign-off (run 15), and a second ECO round on
-  run 14's database with what it showed about the ECO's repair (run 16).
+  run 14's database with what it showed about the ECO's repair (run 16),
+  and release 1.1 from an empty build to SIGNOFF PASS (run 17).

@@ -9,18 +9,18 @@ timing offset and power. The block runs clk_core at 1105.92 MHz, clk_rx at
 805.664 MHz and clk_cfg at 125 MHz, has two OCCs and nine SRAM macros, and is
 implemented flat in ASAP7 with OpenROAD-flow-scripts.
 
-**Status: signed off.** Run 15 took commit 72a7c2b (RTL 4a6dce4) from a
-clean clone into an empty build folder through `make route` and then `make
-signoff SIGNOFF_ARGS="--record -j 12"` in the same clone. Setup and hold
-close in func, shift and capture at SS, TT and FF with extracted parasitics
-and 5% OCV (setup +19.7 ps, hold +0.4 ps), and every other check of the
-sign-off command and every one of the project's own checks passed. Its
-verdict was SIGNOFF FAIL only because nothing failed any more under the last
-pending row, run 13's setup miss. That row was removed in commit 3f20952,
-which changes nothing that a stage reads, and `make signoff
-SIGNOFF_ARGS="--release -j 12"` then ran the sign-off command again on run
-15's build: SIGNOFF PASS, with 29 checks passing and the project's own
-checks all passing.
+**Status: signed off.** Run 17 took commit 9eb1b61 (release 1.1, RTL
+4a6dce4) from a clean clone into an empty build folder with `make signoff
+SIGNOFF_ARGS="--release -j 12"` and gave SIGNOFF PASS (29 checks pass, the
+rest have nothing to judge) in 1 h 32 min, with every one of the project's
+own checks passing. Setup and hold close in func, shift and capture at SS,
+TT and FF with extracted parasitics and 5% OCV (setup +19.7 ps, hold +0.4
+ps). Its routed database and final netlist are byte for byte those of run
+15, the first whole run of this design (commit 72a7c2b), whose sign-off
+failed only because nothing failed any more under the last pending row.
+That row was removed in commit 3f20952. Every sign-off figure of run 17
+equals run 15's but one simulation time, and the figures below are run
+15's.
 
 Run 15 is the first whole run with every change made for release 1.0's
 misses (run 12): a buffer on every scan input, the Gray pointer bound kept
@@ -84,7 +84,7 @@ the same `make signoff`, on the same database.
 | Power at the workload | recorded | 97.5 mW at TT, of which SRAM macros 54.5 mW (an estimate) and clock 10.9 mW; sign-off power passes | sign-off power, run 15 |
 | Static IR drop per rail, bump feed points | at most 2.5% | VDD 1.50% (10.49 mV) at the occasion buffer's slice 0 macro, VSS 1.82% (12.76 mV) at slice 3 (the macros' power is an estimate) | sign-off ir, run 15 |
 | DRC (the kit's deck) | clean | every judged item passes; the deck ran on 68 of the die's 340 windows, and 29,355 markers lie in 16 rules that stock blocks break too, which are not judged | sign-off drc, run 15 |
-| Whole sign-off run | SIGNOFF PASS in all three modes | run 15: completed in func, shift and capture at SS, TT and FF, 27 checks pass and slack failed only on its stale pending row; after that row was removed, the release run on run 15's build gave SIGNOFF PASS (29 checks) | `make signoff`, run 15, and `make signoff SIGNOFF_ARGS="--release -j 12"` on its build |
+| Whole sign-off run | SIGNOFF PASS in all three modes | run 17, from an empty build of 9eb1b61 with `--release`: SIGNOFF PASS (29 checks), own checks pass; run 15: completed in func, shift and capture at SS, TT and FF, 27 checks pass and slack failed only on its stale pending row; after that row was removed, the release run on run 15's build gave SIGNOFF PASS (29 checks) | `make signoff SIGNOFF_ARGS="--release -j 12"`, run 17; `make signoff`, run 15 |
 
 The planned size is 100,000 cells, twice the specification's first
 estimate, because the IFFT needs about 4,000 delay-line flops and six
@@ -207,8 +207,11 @@ sign-off configuration of commit 3f20952, which differs from run 15's commit
 -j 12"` on run 15's build at commit 3f20952, gave SIGNOFF PASS in 41 minutes
 (29 checks pass, among them the record check against run 15's figures;
 frozen, antenna, rebuilt, levels and faults have nothing to judge), and the
-project's own checks passed beside it. The hand-off views of 1.1 are those
-that `make views` writes from run 15's final database.
+project's own checks passed beside it. Run 17 then built 9eb1b61 itself from
+an empty build folder with the same command and gave SIGNOFF PASS again, on
+a routed database identical to run 15's (record in
+`runs/10-whole-run-15.rst`). The hand-off views of 1.1 are those that `make
+views` writes from that database.
 
 Release 1.0 was commit 74ebd24, with the design of commit ace022d and run
 12's records. Run 12 gave SIGNOFF FAIL, so 1.0 was not signed off.
