@@ -116,7 +116,11 @@ Still open or thin:
   setup repair judges the nets it changes on estimates. In runs 12 to 14
   that left setup misses of 10 to 15 ps. A second round that routes only
   the touched nets stopped with DRT-1231 on run 14's database (run 16), as
-  an incremental route had on run 10's. Run 15 needed no repair.
+  an incremental route had on run 10's. Runs 15 and 17 needed no repair.
+- The slack table that `make clocks-final` prints for information loads
+  the slow and fast corners in one session and reads hold in shift at
+  -0.5 ps at FF, where sign-off and a session with the fast corner alone
+  read +0.4 ps. The script judges no slack, which is sign-off's check.
 - Three of the five surviving mutants have no test or proof and stay listed
   as misses in `doc/verification.rst`; one is proved and one is checked for
   320 cycles.
