@@ -238,3 +238,31 @@ ci:
 
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/stamps
+
+# Release 1.2: saturating counters, a functional ECO on release 1.1's final
+# database. The patches of eco/counters apply to a copy of the sources; the
+# frozen design above stays as it is.
+ECO_DIR = build/eco/counters
+ECO_BUILD = $(ECO_DIR)/flow
+ECO_RESULTS = $(ECO_BUILD)/results/asap7/prach/base
+ECO_PATCHES = $(sort $(wildcard eco/counters/*.patch))
+ECO_COPY = rtl tb model tests
+
+eco-source: $(ECO_DIR)/stamp
+
+$(ECO_DIR)/stamp: $(ECO_PATCHES) $(shell git ls-files $(ECO_COPY) 2>/dev/null)
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/model $(ECO_DIR)/tests
+	mkdir -p $(ECO_DIR)
+	cp -r $(ECO_COPY) $(ECO_DIR)/
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_DIR) -p1 < $$patch || exit 1; done
+	sed -i 's@^rtl/@$(ECO_DIR)/rtl/@' $(ECO_DIR)/rtl/files.f
+	touch $@
+
+ECO_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+  WORK_HOME=$(CURDIR)/$(ECO_BUILD) RTL_FILE_LIST=$(ECO_DIR)/rtl/files.f DONT_USE_CELLS="$(DONT_USE)"
+ECO_STAGE = python3 flow/stage.py --stamps $(ECO_BUILD)/stamps
+
+# The patched RTL through the frozen design's own synthesis
+eco-synth: eco-source
+	$(ECO_STAGE) synth --key "$(DONT_USE)" --inputs $(ECO_DIR)/rtl/files.f $$(cat $(ECO_DIR)/rtl/files.f) $(CONSTRAINTS) \
+	  flow/synth.mk flow/synth.tcl --outputs $(ECO_RESULTS)/1_2_yosys.v -- $(ECO_ORFS) clean_synth synth

@@ -228,11 +228,19 @@ capture pattern.
 Registers
 ---------
 
-Addresses are word addresses. Every register is 32 bits wide. Bits outside
+Addresses are word addresses. Every register is 32 bits wide. Access RO is
+read only, RW read and write, WO write only, and RC read, with a write that
+clears the register. Bits outside
 the listed fields are ignored on write and read as 0. Every read-write
 register resets to 0 with its own domain's reset, and is not touched by the
-occasion-buffer clear or by a reset of another domain. Counters are 16 bits,
-wrap, and are not cleared by reading.
+occasion-buffer clear or by a reset of another domain.
+
+Counters are 16 bits and are not cleared by reading. From release 1.2 a
+counter stops at 0xFFFF and stays there until it is cleared, and a write to
+its address clears it to 0. The write is accepted with ``cfg_err`` at 0 and its
+data is ignored. An event in the same cycle as the clear is counted, so the
+counter then reads 1. Release 1.1 wrapped from 0xFFFF to 0 and refused a
+counter write with ``cfg_err`` at 1, leaving the counter unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -270,7 +278,7 @@ wrap, and are not cleared by reading.
      - 7:0 age in ticks of 256 clk_rx cycles, 0 turns ageing off
    * - 0x120 .. 0x129
      - rx counters
-     - RO
+     - RC
      - clk_rx
      - 15:0, see the counter table
    * - 0x200
@@ -311,7 +319,7 @@ wrap, and are not cleared by reading.
      - 7:0 u', the inverse of the root u modulo 139 (i = 0 .. 63)
    * - 0x280 .. 0x286
      - core counters
-     - RO
+     - RC
      - clk_core
      - 15:0, see the counter table
    * - 0x400 + p
@@ -395,9 +403,13 @@ An access ends in one of these ways:
    * - read of an RO register
      - 0
      - value returned
-   * - write of an RO register
+   * - write of ``ID`` or ``STATUS`` (RO)
      - 1
      - none
+   * - write of a counter (RC)
+     - 0
+     - counter cleared, data ignored, ``cfg_rdata`` = 0 (release 1.1:
+       ``cfg_err`` = 1 and no effect)
    * - read of ``PHASE``
      - 1
      - none, ``cfg_rdata`` = 0
@@ -484,6 +496,10 @@ and the testbench must accept both.
        ends in overflow at the stream input.
    * - Counter read in the cycle the counter increments
      - Either value is returned. The order is free.
+   * - Counter clear in the same cycle as the counter's event
+     - The event is kept and the counter reads 1 afterwards.
+   * - Event of a counter at 0xFFFF
+     - Not counted. The counter stays at 0xFFFF until it is cleared.
 
 Resets
 ~~~~~~

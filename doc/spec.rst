@@ -521,6 +521,16 @@ The register port takes word addresses. The table gives the map. Fields,
 reset values and the outcome of every access are in the interface
 description, section Registers.
 
+Release 1.2 changes the 17 event counters. Each one stops at 0xFFFF instead of
+wrapping, so software that reads them at long intervals sees at least how
+many events there were, and a write to a counter's address clears it. An
+event in the clearing cycle is counted, so no event is lost. In release 1.1
+the counters wrapped at 16 bits and a counter write was refused with
+``cfg_err``. Every other register, the reset values and the read path are the
+same in both releases. Release 1.2 is made as a change to the routed layout of
+1.1, so the RTL of this description is the 1.1 RTL with the patch of
+``eco/counters`` applied.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 12 66
@@ -539,7 +549,7 @@ description, section Registers.
      - ``AGE_LIMIT``
    * - 0x120 .. 0x129
      - clk_rx
-     - ingress and buffer counters
+     - ingress and buffer counters, cleared by a write
    * - 0x200, 0x201
      - clk_core
      - ``CONTROL`` and ``STATUS``
@@ -552,7 +562,7 @@ description, section Registers.
      - root table, u' of entries 0 to 63
    * - 0x280 .. 0x286
      - clk_core
-     - scheduler and detector counters
+     - scheduler and detector counters, cleared by a write
    * - 0x400 .. 0x4FF
      - clk_core
      - phase table, write only
