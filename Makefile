@@ -266,3 +266,37 @@ ECO_STAGE = python3 flow/stage.py --stamps $(ECO_BUILD)/stamps
 eco-synth: eco-source
 	$(ECO_STAGE) synth --key "$(DONT_USE)" --inputs $(ECO_DIR)/rtl/files.f $$(cat $(ECO_DIR)/rtl/files.f) $(CONSTRAINTS) \
 	  flow/synth.mk flow/synth.tcl --outputs $(ECO_RESULTS)/1_2_yosys.v -- $(ECO_ORFS) clean_synth synth
+
+# Both netlists before technology mapping, for the comparison of cones
+ECO_GENERIC = $(ECO_DIR)/plan
+eco-generic: eco-synth
+	mkdir -p $(ECO_GENERIC)
+	$(ORFS) run-yosys RUN_YOSYS_ARGS="-q -c flow/eco_generic.tcl" \
+	  ECO_GENERIC_IN=$(CURDIR)/$(RESULTS)/1_1_yosys_canonicalize.rtlil ECO_GENERIC_OUT=$(CURDIR)/$(ECO_GENERIC)/old_generic.json & \
+	old=$$!; \
+	$(ECO_ORFS) run-yosys RUN_YOSYS_ARGS="-q -c flow/eco_generic.tcl" \
+	  ECO_GENERIC_IN=$(CURDIR)/$(ECO_RESULTS)/1_1_yosys_canonicalize.rtlil ECO_GENERIC_OUT=$(CURDIR)/$(ECO_GENERIC)/new_generic.json; \
+	status=$$?; wait $$old && exit $$status
+
+# The plan: changed cones of the patched netlist against the start database
+ECO_START = $(RESULTS)
+ECO_PLAN = $(ECO_DIR)/plan/edits.tcl
+ECO_SUMMARY = $(ECO_DIR)/plan/summary.json
+
+eco-plan: eco-generic
+	test -f $(ECO_START)/6_final.odb || { echo "no start database $(ECO_START)/6_final.odb: run make finish"; exit 1; }
+	$(ECO_STAGE) plan --inputs $(ECO_GENERIC)/old_generic.json $(ECO_GENERIC)/new_generic.json $(ECO_RESULTS)/1_2_yosys.v \
+	  $(ECO_START)/6_final.v flow/eco_cones.py --outputs $(ECO_PLAN) $(ECO_SUMMARY) -- \
+	  python3 flow/eco_cones.py --old-generic $(ECO_GENERIC)/old_generic.json --new-generic $(ECO_GENERIC)/new_generic.json \
+	    --new $(ECO_RESULTS)/1_2_yosys.v --final $(ECO_START)/6_final.v --prefix eco_counters \
+	    --tcl $(ECO_PLAN) --summary $(ECO_SUMMARY)
+
+# The edits, placement and routing on the start database. A try that stops
+# on a pin without access (DRT-1231) is made again with that pin's net also
+# routed anew, three times at most.
+ECO_FINAL = $(ECO_RESULTS)/6_final.odb
+ECO_EXTRA = $(ECO_DIR)/plan/access_nets.txt
+
+eco-route: eco-plan
+	$(ECO_STAGE) route --inputs $(ECO_BUILD)/stamps/plan.sha256 $(ECO_START)/6_final.odb flow/eco_functional.tcl \
+	  --outputs $(ECO_RESULTS)/6_1_fill.odb -- sh flow/eco_route.sh "$(ECO_ORFS)" $(ECO_START) $(ECO_RESULTS) $(ECO_PLAN) $(ECO_EXTRA)

@@ -1,0 +1,188 @@
+# Functional ECO on a routed final database: the planned cone edits, placement
+# of the new cells with every start cell locked, and routing of the nets whose
+# pins changed
+
+utl::set_metrics_stage "eco_functional__{}"
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_START)
+source $::env(LAYER_PARASITICS_FILE)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [[$block getTech] getDbUnitsPerMicron]
+
+# Where every start cell stands, and the fill that the new cells may displace
+set start_status {}
+set fill {}
+foreach inst [$block getInsts] {
+  if {[string match FILLER_* [$inst getName]]} {
+    lappend fill [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    odb::dbInst_destroy $inst
+    continue
+  }
+  dict set start_status [$inst getName] [$inst getPlacementStatus]
+}
+utl::info FLW 930 "[dict size $start_status] start cells, [llength $fill] fill cells taken out"
+
+global_route -start_incremental
+
+# Cone edits of the plan
+proc find_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} { utl::error FLW 931 "no net $name in the database" }
+  return $net
+}
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} { utl::error FLW 932 "no instance $name in the database" }
+  return $inst
+}
+proc eco_net {name} {
+  odb::dbNet_create $::block $name
+}
+proc eco_cell {name master connections} {
+  set cell [$::db findMaster $master]
+  if {$cell eq "NULL"} { utl::error FLW 933 "no cell $master" }
+  set inst [odb::dbInst_create $::block $cell $name]
+  foreach {pin net} $connections {
+    [$inst findITerm $pin] connect [find_net $net]
+  }
+  lappend ::new_cells $inst
+}
+proc eco_connect {inst pin net} {
+  set iterm [[find_inst $inst] findITerm $pin]
+  $iterm disconnect
+  $iterm connect [find_net $net]
+}
+proc eco_remove {name} {
+  odb::dbInst_destroy [find_inst $name]
+}
+proc eco_remove_net {name} {
+  set net [$::block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+set new_cells {}
+source $::env(ECO_PLAN)
+global_connect
+utl::info FLW 934 "[llength $new_cells] cells added by the plan"
+
+# First positions: each new cell at the centre of the placed cells on its
+# nets, from the registers back up the cone, then once more down it
+proc centre {inst} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst || ![$cell isPlaced]} continue
+      lassign [$cell getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} { return {} }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+foreach order [list [lreverse $new_cells] $new_cells] {
+  foreach inst $order {
+    set location [centre $inst]
+    if {![llength $location]} continue
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach inst $new_cells {
+  if {![$inst isPlaced]} { utl::error FLW 935 "no position for [$inst getName]" }
+}
+
+# Only the new cells move in legalization
+foreach inst [$block getInsts] {
+  if {[dict exists $start_status [$inst getName]]} { $inst setPlacementStatus LOCKED }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_status $name]} { $inst setPlacementStatus [dict get $start_status $name] }
+}
+check_placement -verbose
+
+# Fill goes back where no new cell stands, under its old name, and new fill
+# closes the gaps around the new cells
+set rows {}
+foreach inst $new_cells {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set restored 0
+foreach item $fill {
+  lassign $item name master location orient
+  set cell [odb::dbInst_create $block [$db findMaster $master] $name]
+  $cell setOrient $orient
+  $cell setLocation {*}$location
+  $cell setPlacementStatus PLACED
+  set box [$cell getBBox]
+  set blocked 0
+  if {[dict exists $rows [$box yMin]]} {
+    foreach span [dict get $rows [$box yMin]] {
+      lassign $span low high
+      if {$low < [$box xMax] && [$box xMin] < $high} {
+        set blocked 1
+        break
+      }
+    }
+  }
+  if {$blocked} {
+    odb::dbInst_destroy $cell
+  } else {
+    incr restored
+  }
+}
+utl::info FLW 936 "[expr {[llength $fill] - $restored}] fill cells gave way to new cells"
+
+# Nets whose pins changed lose their wires and are routed again. So do the
+# nets of pins that had no access point in an earlier try (DRT-1231): the
+# router then finds the pin clear of its own old wire.
+set reroute {}
+foreach name $eco_touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { dict set reroute $name $net }
+}
+if {[env_var_exists_and_non_empty ECO_ACCESS_PINS] && [file exists $::env(ECO_ACCESS_PINS)]} {
+  set handle [open $::env(ECO_ACCESS_PINS)]
+  foreach pin [split [string trim [read $handle]] \n] {
+    if {$pin eq ""} continue
+    set slash [string last / $pin]
+    set iterm [[find_inst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { utl::error FLW 938 "pin $pin has no net" }
+    dict set reroute [$net getName] $net
+    utl::info FLW 939 "net [$net getName] of pin $pin is routed anew"
+  }
+  close $handle
+}
+foreach net [dict values $reroute] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+utl::info FLW 937 "[dict size $reroute] nets to route"
+set handle [open $::env(ECO_REROUTED) w]
+puts $handle [join [lsort [dict keys $reroute]] \n]
+close $handle
+
+global_route -end_incremental
+set arguments [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$arguments
+
+filler_placement -prefix ECO_FILL_ $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
