@@ -86,19 +86,33 @@ cts: place
 	$(STAGE) cts --inputs $(CTS_INPUTS) --outputs $(CLOCK_TREE) -- \
 	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts
 
-# Insertion, skew, port registers and timing at slow and fast, clock slew at typical, per mode
-check-clocks: cts
-	rm -f $(REPORTS)/clocks.txt
+# Insertion, skew, port registers, clock slew and worst slack per mode and
+# corner. Each corner gets a session of its own, because with the slow and fast
+# corners loaded together the fast corner's hold was timed on slow delays.
+# Arguments: log name, database, parasitics (empty before routing), report.
+define clock_checks
+	mkdir -p $(dir $(4)) && rm -f $(4)
 	status=0; \
 	for mode in func shift capture; do \
-	  for corners in "slow fast" typical; do \
-	    $(ORFS) run RUN_SCRIPT=scripts/check_clocks.tcl RUN_LOG_NAME_STEM=check_clocks_$${mode}_$${corners%% *} \
-	      CHECK_ODB=$(CLOCK_TREE) CHECK_MODE=$$mode CHECK_CORNERS="$$corners" \
-	      CHECK_REPORT=$(REPORTS)/clocks.txt || status=1; \
+	  for corner in slow fast typical; do \
+	    $(ORFS) run RUN_SCRIPT=scripts/check_clocks.tcl RUN_LOG_NAME_STEM=$(1)_$${mode}_$$corner \
+	      CHECK_ODB=$(2) CHECK_SPEF=$(3) CHECK_MODE=$$mode CHECK_CORNERS=$$corner \
+	      CHECK_REPORT=$(4) || status=1; \
 	  done; \
 	done; \
-	cat $(REPORTS)/clocks.txt; \
+	cat $(4); \
 	exit $$status
+endef
+
+# Another build's databases can be checked with CLOCKS_RESULTS set to its
+# results folder. The flow stages run only for this build's own.
+CLOCKS_RESULTS ?= $(RESULTS)
+CHECK_CLOCKS_REPORT ?= $(REPORTS)/clocks.txt
+CLOCKS_REPORT ?= $(REPORTS)/clocks_final.txt
+CLOCKS_OWN = $(filter $(RESULTS),$(CLOCKS_RESULTS))
+
+check-clocks: $(if $(CLOCKS_OWN),cts)
+	$(call clock_checks,check_clocks,$(CLOCKS_RESULTS)/4_1_cts.odb,,$(CHECK_CLOCKS_REPORT))
 
 # Global routing with repair, then detailed routing and filler cells. The
 # router runs on 12 threads, pinned like the rest of the flow.
@@ -177,18 +191,8 @@ xcheck:
 proofs:
 	verify/proofs/run.sh
 
-clocks-final: finish
-	rm -f $(REPORTS)/clocks_final.txt
-	status=0; \
-	for mode in func shift capture; do \
-	  for corners in "slow fast" typical; do \
-	    $(ORFS) run RUN_SCRIPT=scripts/check_clocks.tcl RUN_LOG_NAME_STEM=clocks_final_$${mode}_$${corners%% *} \
-	      CHECK_ODB=$(FINAL) CHECK_SPEF=$(RESULTS)/6_final.spef CHECK_MODE=$$mode CHECK_CORNERS="$$corners" \
-	      CHECK_REPORT=$(REPORTS)/clocks_final.txt || status=1; \
-	  done; \
-	done; \
-	cat $(REPORTS)/clocks_final.txt; \
-	exit $$status
+clocks-final: $(if $(CLOCKS_OWN),finish)
+	$(call clock_checks,clocks_final,$(CLOCKS_RESULTS)/6_final.odb,$(CLOCKS_RESULTS)/6_final.spef,$(CLOCKS_REPORT))
 
 cells-final: finish
 	CHECK_ODB=$(FINAL) openroad -no_splash -exit scripts/check_cells.tcl

@@ -212,13 +212,15 @@ Own checks
        (about 13 minutes on one thread).
    * - ``scripts/check_clocks.tcl`` (``make check-clocks`` after the tree,
        ``make clocks-final`` on the routed design)
-     - Per mode and corner set: insertion from the clock pin to every flop,
-       macro clock pin and OCC control flop (at most 350 ps at SS, late
-       derate), skew per tree (at most 80 ps; the OCC control flops, which
+     - Per mode and corner, one corner a session: insertion from the clock
+       pin to every flop, macro clock pin and OCC control flop (at most
+       350 ps at SS, late derate), skew per tree (at most 80 ps; the OCC control flops, which
        share no data path with their domain, are reported apart), the port
        registers' offset from their domain's mean arrival (at most 25 ps),
-       clock-pin slew at TT (at most 60 ps), and the worst setup and hold per
-       clock. On a routed design it reads the extracted SPEF.
+       clock-pin slew at TT (at most 60 ps), and for information the worst
+       setup at SS and hold at FF per clock. On a routed design it reads the
+       extracted SPEF. It refuses a session with more than one corner,
+       because OpenSTA then times the fast corner on slow delays.
    * - ``scripts/check_placed.tcl`` (``make check-constraints``, in CI)
      - Per SDC on the placed design: constraints that match nothing,
        unconstrained endpoints, macros that are not fixed or leave the die,

@@ -1,18 +1,26 @@
-# Clock insertion, skew, slew and port-register offsets of a built tree, one mode a session
+# Clock insertion, skew, slew and port-register offsets of a built tree, one mode and corner a session
+
+# With a second corner loaded, OpenSTA times the fast corner's paths on slow
+# delays, so a session takes exactly one corner.
+set session_corner $::env(CHECK_CORNERS)
+if {[llength $session_corner] != 1 || $session_corner ni {slow fast typical}} {
+  puts "FAIL CHECK_CORNERS must name one corner of slow, fast and typical, not '$session_corner'"
+  exit 1
+}
 
 source $::env(PLATFORM_TCL)
-set ::env(CORNERS) $::env(CHECK_CORNERS)
+set ::env(CORNERS) $session_corner
 set ::env(TYPICAL_LIB_FILES) "$::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)"
 source flow/read_libraries.tcl
 read_db $::env(CHECK_ODB)
 source $::env(LAYER_PARASITICS_FILE)
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-  # A routed design: its extracted parasitics at every corner loaded
+  # A routed design: its extracted parasitics
   if {![file exists $::env(CHECK_SPEF)]} {
     puts "FAIL no parasitics $::env(CHECK_SPEF)"
     exit 1
   }
-  foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(CHECK_SPEF) }
+  read_spef -corner $session_corner $::env(CHECK_SPEF)
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
@@ -97,7 +105,7 @@ proc say {text} {
   puts $::report $text
   puts $text
 }
-say "Mode $mode, corners $::env(CHECK_CORNERS), [file tail $::env(CHECK_ODB)]"
+say "Mode $mode, corner $session_corner, [file tail $::env(CHECK_ODB)]"
 
 # Insertion and skew
 # Insertion counts from the clock pin, late at each corner with the derate,
@@ -219,7 +227,7 @@ foreach clock [all_clocks] {
   }
 }
 
-# Slew at every pin of every clock net, worst over the loaded corners
+# Slew at every pin of every clock net
 set nets {}
 foreach port {clk_core clk_rx clk_cfg scan_clk} {
   lappend nets {*}[lindex [walk [[$block findBTerm $port] getNet] 1] 0]
@@ -244,7 +252,7 @@ say [format "  clock pins %d, over %.0f ps: %d, worst %.1f ps at %s" $count $sle
 foreach row [lrange $worst_slews 1 end] {
   say [format "    %8.1f  %s" {*}$row]
 }
-if {$over && $::env(CHECK_CORNERS) eq "typical"} { lappend failures "$over clock pins over $slew_limit ps" }
+if {$over && $session_corner eq "typical"} { lappend failures "$over clock pins over $slew_limit ps" }
 
 # Worst setup at the slow corner and hold at the fast one, per capturing clock
 proc worst_ends {clock side corner count args} {
@@ -257,22 +265,23 @@ proc worst_ends {clock side corner count args} {
   return $slacks
 }
 
-if {"slow" in $::env(CHECK_CORNERS)} {
+set checks {slow {max setup} fast {min hold}}
+if {[dict exists $checks $session_corner]} {
+  set corner $session_corner
+  lassign [dict get $checks $corner] side check
   say ""
   say [format "  %-9s %-5s %-6s %9s %11s %8s" clock check corner WNS TNS failing]
   foreach clock [all_clocks] {
     set name [get_name $clock]
-    foreach {side check corner} {max setup slow min hold fast} {
-      set ends [worst_ends $name $side $corner 100]
-      if {![llength $ends]} {
-        say [format "  %-9s %-5s %-6s %9s" $name $check $corner "no paths"]
-        continue
-      }
-      set slacks [worst_ends $name $side $corner 100000 -slack_max 0]
-      set total [expr {[llength $slacks] ? [tcl::mathop::+ {*}$slacks] : 0.0}]
-      say [format "  %-9s %-5s %-6s %9.1f %11.1f %8d" $name $check $corner [tcl::mathfunc::min {*}$ends] $total \
-        [llength $slacks]]
+    set ends [worst_ends $name $side $corner 100]
+    if {![llength $ends]} {
+      say [format "  %-9s %-5s %-6s %9s" $name $check $corner "no paths"]
+      continue
     }
+    set slacks [worst_ends $name $side $corner 100000 -slack_max 0]
+    set total [expr {[llength $slacks] ? [tcl::mathop::+ {*}$slacks] : 0.0}]
+    say [format "  %-9s %-5s %-6s %9.1f %11.1f %8d" $name $check $corner [tcl::mathfunc::min {*}$ends] $total \
+      [llength $slacks]]
   }
 }
 

@@ -117,10 +117,6 @@ Still open or thin:
   that left setup misses of 10 to 15 ps. A second round that routes only
   the touched nets stopped with DRT-1231 on run 14's database (run 16), as
   an incremental route had on run 10's. Runs 15 and 17 needed no repair.
-- The slack table that `make clocks-final` prints for information loads
-  the slow and fast corners in one session and reads hold in shift at
-  -0.5 ps at FF, where sign-off and a session with the fast corner alone
-  read +0.4 ps. The script judges no slack, which is sign-off's check.
 - Three of the five surviving mutants have no test or proof and stay listed
   as misses in `doc/verification.rst`; one is proved and one is checked for
   320 cycles.
@@ -189,7 +185,10 @@ the scan description in `doc/scan.rst`.
 
 Other targets: `make synth`, `make floorplan`, `make place`,
 `make timing-place` (worst paths per mode after placement repair),
-`make check-clocks` (the clock check on the built tree), `make picture` and
+`make check-clocks` (the clock check on the built tree; `make clocks-final`
+and `make check-clocks` take another build's results folder as
+`CLOCKS_RESULTS` and write to `CLOCKS_REPORT` and `CHECK_CLOCKS_REPORT`),
+`make picture` and
 `make picture-final` (the placed and final pictures), `make bumps` (the IR
 feed points, from the floorplan), `make scan-doc` (the scan chain table,
 traced again and compared). `python3 tests/gen_cases.py` regenerates the
