@@ -227,6 +227,17 @@ signoff-run: finish
 signoff: finish views
 	$(MAKE) -k -j3 signoff-run own-checks
 
+# Worst path of each mode and check and the worst IR drop per rail, excerpted
+# from a sign-off run's reports for the integration notes. It reads the
+# reports as they are and builds nothing.
+.PHONY: report-excerpts
+SIGNOFF_OUT ?= build/signoff/prach
+REPORT_RUN ?= run 17
+REPORT_EXCERPTS ?= doc/signoff_reports.inc
+
+report-excerpts:
+	python3 scripts/report_excerpts.py $(SIGNOFF_OUT) --run "$(REPORT_RUN)" --output $(REPORT_EXCERPTS)
+
 # Sign-off
 bench:
 	signoff run signoff/prach.toml --only lock,design,bench,coverage,mutants

@@ -232,6 +232,13 @@ Own checks
      - Lists the worst static IR drop per rail and its instances from the
        sign-off run's voltage maps, and fails on a missing map (seen on an
        empty folder).
+   * - ``scripts/report_excerpts.py`` (``make report-excerpts``)
+     - Writes the worst setup and hold path of each mode at its worst corner
+       and the worst IR drop per rail into the integration notes, from a
+       sign-off run's timing reports and voltage maps. It reads every line of
+       the 18 path reports and fails on a missing report or map, a line that
+       it cannot read, a path without its endpoint or slack, and a worst
+       slack or drop that differs from the figure in ``report.json``.
    * - ``scripts/check_cells.tcl`` (``make cells-final``)
      - SLVT share of the cells (at most 28%; fill, taps and decaps aside) and
        the cell and macro area against the core.
@@ -248,6 +255,30 @@ gate's test enable tied low. The clock check failed on every tree built so
 far (run 5 and later, see ``runs/``), and the cell check failed when run with
 its SLVT limit set to 5% on the tree of run 5 (10.9% SLVT), and on a missing
 database.
+
+The excerpt script was seen to fail on copies of run 17's sign-off output,
+each with one fault in the shift FF hold report or the IR folder, and it
+wrote nothing in each case (exit 1):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Fault
+     - Message
+   * - report removed
+     - ``FAIL no report .../timing/shift/FF/hold.rpt``
+   * - one point line garbled
+     - ``FAIL .../hold.rpt:450: cannot read line: ...``
+   * - report cut inside the ``scan_in[2]`` path
+     - ``FAIL .../hold.rpt: path from scan_in[2] (input port clocked by
+       scan_clk) has no slack``
+   * - report empty
+     - ``FAIL no path in .../hold.rpt``
+   * - the ``scan_in[2]`` path taken out
+     - ``FAIL shift/FF/hold.rpt: worst path 0.7 ps, sign-off's figure 0.4 ps``
+   * - voltage maps removed
+     - ``FAIL no voltage map .../ir/VDD.voltage.csv``
 
 The scan shift simulation on the placed database of commit 833d829 passed:
 all 15,429 scan flops lie on the 16 chains (twelve of 1,007 to 1,022 flops on

@@ -157,7 +157,11 @@ in every mode (`make clocks-final`), the SLVT share (`make cells-final`) and
 the floorplan rules (`make floorplan-final`). It fails if any of them fails.
 The sign-off command writes its timing reports per mode and corner under
 `build/signoff/prach/timing/`, and `build/signoff/ir_worst.txt` lists the
-worst static IR drop per rail with its instances. Each stage is redone only
+worst static IR drop per rail with its instances. `make report-excerpts`
+takes the worst path of each mode and check and the worst IR drop per rail
+from those reports into `doc/signoff_reports.inc`, which the integration
+notes include (`SIGNOFF_OUT` names the sign-off output folder, by default
+`build/signoff/prach`, and `REPORT_RUN` the run). Each stage is redone only
 when the content of its inputs changes (`flow/stage.py`).
 
 The block is flat, so its timing at sign-off is flat timing of the whole
