@@ -35,8 +35,9 @@ buffer before it moves to the next, in the order in which the first stitch
 reached them. A link between two leaf cells sees their clock skew, and a
 short link with skew against it needs hold buffers. In run 15 this took the
 links between leaf cells from 9,375 to 2,160, and the tree step then added
-307 hold buffers. In run 12 the same stitch left 2,193 links and the tree
-step added 1,294 hold buffers, against 2,779 in run 10, whose chains were
+1,388 hold buffers (counted in its database, since its log gives only the
+repair's second pass). In run 12 the same stitch left 2,193 links and the
+tree step added 1,294 hold buffers, against 2,779 in run 10, whose chains were
 stitched by location only. Buffers and hold cells that later repair puts on
 a chain link do not change the order or the length.
 

@@ -30,7 +30,7 @@ machine during the sign-off.
      - run 15
    * - hold buffers after the tree and at global route
      - 1,294 and 612
-     - 307 and 132
+     - 1,388 and 132 (the tree step's log says 307)
    * - global route after repair
      - no overflow
      - no overflow
@@ -54,8 +54,9 @@ Stage times were 260 s for synthesis, 68 s for the floorplan, 352 s for
 placement, 500 s for the tree step, 525 s for global routing, 1,681 s for
 detailed routing, 107 s for the ECO and 261 s for the final report and GDS.
 The tree step's hold repair found about as many endpoints as in run 12
-(1,380 against 1,426) and mended them with 307 buffers in place of 1,294.
-The cause of that difference was not traced.
+(1,380 against 1,426) and added about as many buffers, although its log
+gives 307. The section on hold buffers below explains the count and the
+real difference, which lies at global routing.
 
 The ECO
 -------
@@ -149,6 +150,144 @@ Stage times were 225 s for synthesis, 61 s for the floorplan, 331 s for
 placement, 462 s for the tree step, 502 s for global routing, 1,605 s for
 detailed routing, 109 s for the ECO and 224 s for the final report and GDS.
 
+Hold buffers of runs 12 and 15
+------------------------------
+
+Run 15's tree step closes with ``Inserted 307 hold buffers``, against 1,294
+in run 12, which read as a fall by three quarters. There was no such fall.
+In run 15 the hold repair reached +5.6 ps, short of its 10 ps margin, and
+went over the endpoints a second time. The buffer column of its log starts
+again from zero at that pass while the area keeps growing, and the closing
+line, like the flow's metric ``cts__design__instance__count__hold_buffer``,
+counts that last pass only::
+
+         1050 |       0 |    1078 |            0 |    +0.6% |   5.594 |   0.000 | u_occasion_buffer.u_table.write_data[141]$_DFF_P_/D
+         1060 |       0 |       7 |            0 |    +0.6% |   5.712 |   0.000 | u_occasion_buffer.u_table.lookup_word[213]$_DFF_P_/D
+        final |       0 |     307 |            0 |    +0.8% |  10.002 |   0.000 | u_occasion_buffer.u_table.lookup_word[60]$_DFF_P_/SI
+    [INFO RSZ-0032] Inserted 307 hold buffers.
+
+We counted the repair's own cells (``hold`` followed by a number, all
+HB4xp67 after the tree step) in each run's databases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Database
+     - run 12
+     - run 15
+   * - tree, before repair (``4_1_cts_unrepaired.odb``)
+     - 0
+     - 0
+   * - tree, after repair (``4_1_cts.odb``)
+     - 1,294
+     - 1,388
+   * - after global routing (``5_1_grt.odb``)
+     - 1,906
+     - 1,520
+   * - final netlist
+     - 1,909
+     - 1,520
+
+So run 15's tree step added 94 buffers more than run 12's, and the real
+difference is at global routing, 612 against 132. Run 12's tree step had
+made one pass and stopped on a ``pass_in`` endpoint, after its setup repair
+had also stopped short (-49.8 ps at ``u_report_queue.committed[4]``, where
+run 15's closed at +2.2 ps)::
+
+        final |       0 |    1294 |            0 |    +0.7% | -24.496 | -1592.994 | u_passthrough.stage_west[14]$_DFF_P_/D
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+Global routing's repair in run 12 then found 345 hold endpoints, worst
+-20.5 ps at the same flop, and added 612 buffers. In run 15 it found 133,
+all already above zero (worst +1.9 ps), and added 132.
+
+The stall comes from the Gray pointer bound that commit 21058d5 fixed. Run
+12's written constraints keep the bound without its ``-to`` list past the
+tree step, because reading the flow's SDC again there adds exceptions and
+removes none. Its ``4_cts.sdc``, ``5_1_grt.sdc`` and ``6_final.sdc`` all
+hold::
+
+    set_max_delay -ignore_clock_latency\
+        -from [get_clocks {clk_core}] 904.2000
+
+Run 15's have no such line. The bound takes the place of the setup check on
+every path that clk_core launches, inputs with a clk_core input delay
+included, and it leaves out the capture clock's latency while the input
+delay still counts from the mean arrival at the port registers. We timed
+run 12's tree database before repair at SS, with the tree step's written
+constraints and with a copy that lacks only this exception:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Run 12, tree before repair, SS
+     - with the bound
+     - without it
+   * - setup at ``u_report_queue.committed[4]``
+     - -199.3 ps, from ``rpt_ready``
+     - +51.3 ps
+   * - setup at ``u_report_queue.rpt_data[44]``
+     - -223.2 ps, from ``rpt_ready``
+     - +296.0 ps
+   * - hold endpoints below zero
+     - 809, worst -78.6 ps
+     - 809, worst -78.6 ps
+
+Under the bound the path from ``pass_in[14]`` to ``stage_west[14]`` also
+had only +52.1 ps of setup. The bound made no hold miss itself. It made the
+``rpt_ready`` and ``pass_in`` paths look short of setup, so the tree step's
+setup repair
+chased misses that sign-off never sees, and its hold repair, which adds no
+delay where setup has no room left, stopped on the ``pass_in`` flops with
+hundreds of endpoints still under the margin. Global routing's repair
+mended those with 612 buffers, so run 12 ended with about 390 more hold
+buffers than run 15. The scan input buffers of commit cf3b2aa touch the 16
+scan inputs only and cannot account for hundreds.
+
+Two things were not checked. Our timing session is not the flow's own view:
+with either set of constraints it also shows an IFFT path at -1,409 ps that
+the flow's repair did not report, so only the differences between the two
+sets are used above. Why global routing's repair could add the buffers that
+the tree step refused was not traced.
+
+The clock check on run 17's database
+------------------------------------
+
+``make clocks-final`` used to open the slow and fast corners in one session.
+With both loaded, OpenSTA timed the fast corner's hold on slow delays, and
+the informational slack table read -0.5 ps in shift at FF where sign-off
+reads +0.4 ps. The target now opens one session per mode and corner, nine in
+all, and the script refuses a session with more than one corner. On run
+17's final database it took 564 s on 3 threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - two corners a session
+     - one corner a session
+     - sign-off
+   * - hold, scan_clk, shift, FF
+     - -0.5 ps (1 endpoint)
+     - +0.4 ps
+     - +0.4 ps
+   * - hold, scan_clk, capture, FF
+     - +7.0 ps
+     - +6.9 ps
+     -
+   * - setup, clk_core, func and capture, SS
+     - +19.7 ps
+     - +19.7 ps
+     - +19.7 ps
+
+The other 223 rows of insertion, skew, macro clock pins, port registers and
+slack read the same as before, and the check passes in every session. Clock
+slew is now listed per corner (56.7 ps worst at SS, 57.0 at FF), and it is
+held to 60 ps at TT only, as before (55.4 ps).
+
 Run 16: a second ECO round on run 14's database
 -------------------------------------------------
 
@@ -211,10 +350,5 @@ What failed or was not checked
   the flow. An ECO that has to repair a routed database still routes every
   signal net again, and its setup repair still judges the nets that it
   changes on estimates.
-* The cause of the smaller hold buffer count in run 15 was not traced.
-* The slack table that ``make clocks-final`` prints for information reads
-  hold in shift at -0.5 ps at FF on one endpoint, where sign-off reads
-  +0.4 ps. That script loads the slow and fast corners in one session. With
-  the fast corner alone, the same database and constraints give +0.39 ps on
-  ``u_detector.floor_sum[10]/SI``, as sign-off does. The script does not
-  judge slack, which is sign-off's check.
+* The tree step's log undercounts hold buffers when the repair makes a
+  second pass, as in run 15 (see the section on hold buffers).

@@ -173,8 +173,8 @@ Liberty and is an estimate throughout.
      - +19.7 (extracted)
      - 0
      - +157.3 (extracted)
-     - 307 buffers after the tree, 132 at global route; +0.4 ps at FF in
-       shift (extracted)
+     - 1,388 buffers after the tree (the log's 307 counts the second pass
+       only), 132 at global route; +0.4 ps at FF in shift (extracted)
      - 0
      - 0 router markers; deck: no judged item fails
      - 98,330 cells, 56.3% of the core
@@ -199,8 +199,8 @@ Liberty and is an estimate throughout.
      - +19.7 (extracted)
      - 0
      - +157.3 (extracted)
-     - 307 buffers after the tree, 132 at global route; +0.4 ps at FF in
-       shift (extracted)
+     - 1,388 buffers after the tree (the log's 307 counts the second pass
+       only), 132 at global route; +0.4 ps at FF in shift (extracted)
      - 0
      - 0 router markers; deck: no judged item fails
      - 98,330 cells, 56.3% of the core (databases identical to run 15's)
