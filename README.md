@@ -117,10 +117,6 @@ Still open or thin:
   that left setup misses of 10 to 15 ps. A second round that routes only
   the touched nets stopped with DRT-1231 on run 14's database (run 16), as
   an incremental route had on run 10's. Runs 15 and 17 needed no repair.
-- The slack table that `make clocks-final` prints for information loads
-  the slow and fast corners in one session and reads hold in shift at
-  -0.5 ps at FF, where sign-off and a session with the fast corner alone
-  read +0.4 ps. The script judges no slack, which is sign-off's check.
 - Three of the five surviving mutants have no test or proof and stay listed
   as misses in `doc/verification.rst`; one is proved and one is checked for
   320 cycles.
@@ -161,7 +157,11 @@ in every mode (`make clocks-final`), the SLVT share (`make cells-final`) and
 the floorplan rules (`make floorplan-final`). It fails if any of them fails.
 The sign-off command writes its timing reports per mode and corner under
 `build/signoff/prach/timing/`, and `build/signoff/ir_worst.txt` lists the
-worst static IR drop per rail with its instances. Each stage is redone only
+worst static IR drop per rail with its instances. `make report-excerpts`
+takes the worst path of each mode and check and the worst IR drop per rail
+from those reports into `doc/signoff_reports.inc`, which the integration
+notes include (`SIGNOFF_OUT` names the sign-off output folder, by default
+`build/signoff/prach`, and `REPORT_RUN` the run). Each stage is redone only
 when the content of its inputs changes (`flow/stage.py`).
 
 The block is flat, so its timing at sign-off is flat timing of the whole
@@ -189,7 +189,10 @@ the scan description in `doc/scan.rst`.
 
 Other targets: `make synth`, `make floorplan`, `make place`,
 `make timing-place` (worst paths per mode after placement repair),
-`make check-clocks` (the clock check on the built tree), `make picture` and
+`make check-clocks` (the clock check on the built tree; `make clocks-final`
+and `make check-clocks` take another build's results folder as
+`CLOCKS_RESULTS` and write to `CLOCKS_REPORT` and `CHECK_CLOCKS_REPORT`),
+`make picture` and
 `make picture-final` (the placed and final pictures), `make bumps` (the IR
 feed points, from the floorplan), `make scan-doc` (the scan chain table,
 traced again and compared). `python3 tests/gen_cases.py` regenerates the
