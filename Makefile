@@ -161,14 +161,19 @@ OWN_CHECKS = scan-final occ-sim xcheck proofs clocks-final cells-final floorplan
 scan-final: finish
 	BUILD_DIR=$(CURDIR)/build/verify_scan_final verify/scan/run.sh $(FINAL)
 
+# OCC simulation on a final database, by default this build's. OCC_RESULTS
+# and OCC_OUT take another one, for example the ECO's, and its own folder.
+OCC_RESULTS ?= $(RESULTS)
+OCC_OUT ?= build/verify/occ_final
+
 occ-sim: finish
-	rm -rf build/verify/occ_final && mkdir -p build/verify/occ_final
+	rm -rf $(OCC_OUT) && mkdir -p $(OCC_OUT)
 	for corner in slow fast; do \
 	  $(ORFS) NUM_CORES=2 run RUN_SCRIPT=verify/occ/final_sdf.tcl RUN_LOG_NAME_STEM=occ_sdf_$$corner OCC_CORNER=$$corner \
-	    OCC_ODB=$(FINAL) OCC_SPEF=$(RESULTS)/6_final.spef OCC_SDC=$(RESULTS)/6_final.sdc \
-	    OCC_DIR=$(CURDIR)/build/verify/occ_final || exit 1; \
+	    OCC_ODB=$(OCC_RESULTS)/6_final.odb OCC_SPEF=$(OCC_RESULTS)/6_final.spef OCC_SDC=$(OCC_RESULTS)/6_final.sdc \
+	    OCC_DIR=$(abspath $(OCC_OUT)) || exit 1; \
 	done
-	BUILD_DIR=$(CURDIR)/build/verify/occ_final verify/occ/run.sh $(RESULTS)/6_final.v
+	BUILD_DIR=$(abspath $(OCC_OUT)) verify/occ/run.sh $(OCC_RESULTS)/6_final.v
 
 xcheck:
 	verify/xcheck/run.sh

@@ -5,7 +5,6 @@ module clock_monitor #(
   parameter NAME = "clk",
   parameter real FUNC_PERIOD = 1000.0,
   parameter real HOLD = 64000.0,
-  parameter real TOLERANCE = 0.25,
   parameter PULSE_PAIR = 1
 ) (
   input logic clk_port,
@@ -37,6 +36,7 @@ module clock_monitor #(
   real min_low = 1.0e9;
   real limit_high = FUNC_PERIOD / 2.0;
   real limit_low = FUNC_PERIOD / 2.0;
+  real tolerance = 0.25;
   real offset_max = 0.0;
   int func_pulses = 0;
   int scan_pulses = 0;
@@ -69,22 +69,24 @@ module clock_monitor #(
 
   // The clk_func input is the functional clock as expected at the output, so
   // a clean pulse there is half a period plus its fall latency less its rise
-  // latency.
-  task automatic set_limits(input real rise_latency, input real fall_latency);
+  // latency. Without delays both latencies are 0 and the limit is half the
+  // functional period.
+  task automatic set_limits(input real rise_latency, input real fall_latency, input real edge_tolerance);
     limit_high = FUNC_PERIOD / 2.0 + fall_latency - rise_latency;
     limit_low = FUNC_PERIOD / 2.0 - fall_latency + rise_latency;
+    tolerance = edge_tolerance;
   endtask
 
   // An output edge matches an expected edge within the tolerance
   function automatic logic near(input real time_out, input real time_expected);
-    return (time_out > time_expected ? time_out - time_expected : time_expected - time_out) <= TOLERANCE;
+    return (time_out > time_expected ? time_out - time_expected : time_expected - time_out) <= tolerance;
   endfunction
 
   function automatic logic on_time(input real time_out, input real time_expected);
     real offset;
     offset = time_out > time_expected ? time_out - time_expected : time_expected - time_out;
-    if (offset <= TOLERANCE && offset > offset_max) offset_max = offset;
-    return offset <= TOLERANCE;
+    if (offset <= tolerance && offset > offset_max) offset_max = offset;
+    return offset <= tolerance;
   endfunction
 
   // Clock edge times
@@ -107,10 +109,10 @@ module clock_monitor #(
         end else begin
           if (width < min_high) min_high = width;
         end
-        if (clk_out && width < limit_low - TOLERANCE) begin
+        if (clk_out && width < limit_low - tolerance) begin
           fail($realtime, $sformatf("low phase of %0.2f ps, shorter than %0.2f ps", width, limit_low));
         end
-        if (!clk_out && width < limit_high - TOLERANCE) begin
+        if (!clk_out && width < limit_high - tolerance) begin
           fail($realtime, $sformatf("high phase of %0.2f ps, shorter than %0.2f ps", width, limit_high));
         end
       end
@@ -233,7 +235,7 @@ module clock_monitor #(
             spacing = time_edge - pair_first_rise;
             if (spacing < spacing_min) spacing_min = spacing;
             if (spacing > spacing_max) spacing_max = spacing;
-            if (spacing > FUNC_PERIOD + TOLERANCE || spacing < FUNC_PERIOD - TOLERANCE) begin
+            if (spacing > FUNC_PERIOD + tolerance || spacing < FUNC_PERIOD - tolerance) begin
               fail(time_edge, $sformatf("capture pulses %0.2f ps apart", spacing));
             end
           end

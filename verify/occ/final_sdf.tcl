@@ -78,3 +78,54 @@ dict for {name master} $cells {
   }
 }
 close $channel
+
+# Clock latency at every flop and macro clock pin
+# One line per pin and clock: the kind of sink, then the early and late rise
+# latency and the early and late fall latency in ps, each from the same edge
+# at the clock port. Only edges that reach the pin uninverted are kept.
+# The path iterator reads arrivals that a search has already found, so a full
+# search runs first.
+sta::worst_slack_cmd max
+sta::worst_slack_cmd min
+set channel [open $out_dir/sinks_$corner.txt w]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set kind macro
+  } elseif {[regexp {^(DFF|SDFH)} [$master getName]]} {
+    set kind flop
+  } else {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {$kind eq "flop" && [[$iterm getMTerm] getName] ne "CLK"} continue
+    set pin [sta::find_pin [$iterm getName]]
+    if {$pin eq "NULL" || $pin eq ""} continue
+    set vertex [lindex [$pin vertices] 0]
+    set found [dict create]
+    foreach edge {rise fall} mark {^ v} {
+      foreach side {min max} {
+        set paths [$vertex path_iterator $edge $side]
+        while {[$paths has_next]} {
+          set path [$paths next]
+          if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> clock clock_mark]} continue
+          if {$clock_mark ne $mark} continue
+          set latency [expr {([$path arrival] - [[sta::find_clock $clock] time $edge]) * 1e12}]
+          if {[dict exists $found $clock $edge $side]} {
+            set latency [tcl::mathfunc::$side $latency [dict get $found $clock $edge $side]]
+          }
+          dict set found $clock $edge $side $latency
+        }
+        $paths finish
+      }
+    }
+    dict for {clock times} $found {
+      if {[dict size $times] != 2} continue
+      puts $channel [format "%s %s %s %.4f %.4f %.4f %.4f" [$iterm getName] $clock $kind \
+                       [dict get $times rise min] [dict get $times rise max] \
+                       [dict get $times fall min] [dict get $times fall max]]
+    }
+  }
+}
+close $channel

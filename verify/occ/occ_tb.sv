@@ -14,7 +14,8 @@ module occ_tb;
   localparam real CFG_PERIOD = 8000.0;
   localparam real SCAN_PERIOD = 10000.0;
   localparam real HOLD = 64000.0;
-  localparam real TOLERANCE = 0.25;
+  localparam real SDF_TOLERANCE = 0.25;
+  localparam real ZERO_DELAY_TOLERANCE = 0.005;
   localparam int PATTERNS = 6;
 
   logic clk_core = 1'b0;
@@ -37,7 +38,8 @@ module occ_tb;
   real core_phase;
   real rx_phase;
   real cfg_phase = 0.0;
-  string sdf_file;
+  string sdf_file = "none";
+  logic zero_delay = 1'b0;
 
   // Unit under test, the OCC cells cut from the final netlist
   prach u_prach (
@@ -56,38 +58,51 @@ module occ_tb;
     .switch_cfg_clock (cfg_out)
   );
 
+  // Without +sdf every cell model keeps the zero delays of its specify block.
   initial begin
-    if (!$value$plusargs("sdf=%s", sdf_file)) $fatal(1, "no +sdf file");
-    $sdf_annotate(sdf_file, u_prach);
+    zero_delay = $test$plusargs("zero_delay");
+    if (!zero_delay) begin
+      if (!$value$plusargs("sdf=%s", sdf_file)) $fatal(1, "no +sdf file and no +zero_delay");
+      $sdf_annotate(sdf_file, u_prach);
+    end
   end
 
   // Expected clocks at each output
   // Each is a copy of its source clock, delayed by the rise and fall latency
   // that static timing of the same database gives at that output.
-  real core_func_rise, core_func_fall, core_scan_rise, core_scan_fall;
-  real rx_func_rise, rx_func_fall, rx_scan_rise, rx_scan_fall;
-  real cfg_func_rise, cfg_func_fall, cfg_scan_rise, cfg_scan_fall;
+  // Without delays every latency stays 0.
+  real core_func_rise = 0.0, core_func_fall = 0.0, core_scan_rise = 0.0, core_scan_fall = 0.0;
+  real rx_func_rise = 0.0, rx_func_fall = 0.0, rx_scan_rise = 0.0, rx_scan_fall = 0.0;
+  real cfg_func_rise = 0.0, cfg_func_fall = 0.0, cfg_scan_rise = 0.0, cfg_scan_fall = 0.0;
 
   task automatic read_latency(input string name, output real value);
     if (!$value$plusargs({name, "=%f"}, value)) $fatal(1, "no +%0s", name);
   endtask
 
+  // A zero-delay output edge falls in the time step of its source edge, so its
+  // tolerance is half a step and a phase one step short fails.
   initial begin
-    read_latency("core_func_rise", core_func_rise);
-    read_latency("core_func_fall", core_func_fall);
-    read_latency("core_scan_rise", core_scan_rise);
-    read_latency("core_scan_fall", core_scan_fall);
-    read_latency("rx_func_rise", rx_func_rise);
-    read_latency("rx_func_fall", rx_func_fall);
-    read_latency("rx_scan_rise", rx_scan_rise);
-    read_latency("rx_scan_fall", rx_scan_fall);
-    read_latency("cfg_func_rise", cfg_func_rise);
-    read_latency("cfg_func_fall", cfg_func_fall);
-    read_latency("cfg_scan_rise", cfg_scan_rise);
-    read_latency("cfg_scan_fall", cfg_scan_fall);
-    u_core_monitor.set_limits(core_func_rise, core_func_fall);
-    u_rx_monitor.set_limits(rx_func_rise, rx_func_fall);
-    u_cfg_monitor.set_limits(cfg_func_rise, cfg_func_fall);
+    real tolerance;
+    tolerance = SDF_TOLERANCE;
+    if ($test$plusargs("zero_delay")) begin
+      tolerance = ZERO_DELAY_TOLERANCE;
+    end else begin
+      read_latency("core_func_rise", core_func_rise);
+      read_latency("core_func_fall", core_func_fall);
+      read_latency("core_scan_rise", core_scan_rise);
+      read_latency("core_scan_fall", core_scan_fall);
+      read_latency("rx_func_rise", rx_func_rise);
+      read_latency("rx_func_fall", rx_func_fall);
+      read_latency("rx_scan_rise", rx_scan_rise);
+      read_latency("rx_scan_fall", rx_scan_fall);
+      read_latency("cfg_func_rise", cfg_func_rise);
+      read_latency("cfg_func_fall", cfg_func_fall);
+      read_latency("cfg_scan_rise", cfg_scan_rise);
+      read_latency("cfg_scan_fall", cfg_scan_fall);
+    end
+    u_core_monitor.set_limits(core_func_rise, core_func_fall, tolerance);
+    u_rx_monitor.set_limits(rx_func_rise, rx_func_fall, tolerance);
+    u_cfg_monitor.set_limits(cfg_func_rise, cfg_func_fall, tolerance);
   end
 
   logic core_func_expected = 1'b0;
@@ -115,7 +130,6 @@ module occ_tb;
     .NAME        ("clk_core"),
     .FUNC_PERIOD (CORE_PERIOD),
     .HOLD        (HOLD),
-    .TOLERANCE   (TOLERANCE),
     .PULSE_PAIR  (1)
   ) u_core_monitor (
     .clk_port  (clk_core),
@@ -132,7 +146,6 @@ module occ_tb;
     .NAME        ("clk_rx"),
     .FUNC_PERIOD (RX_PERIOD),
     .HOLD        (HOLD),
-    .TOLERANCE   (TOLERANCE),
     .PULSE_PAIR  (1)
   ) u_rx_monitor (
     .clk_port  (clk_rx),
@@ -150,7 +163,6 @@ module occ_tb;
     .NAME        ("clk_cfg"),
     .FUNC_PERIOD (CFG_PERIOD),
     .HOLD        (HOLD),
-    .TOLERANCE   (TOLERANCE),
     .PULSE_PAIR  (0)
   ) u_cfg_monitor (
     .clk_port  (clk_cfg),
@@ -268,8 +280,8 @@ module occ_tb;
     u_core_monitor.report();
     u_rx_monitor.report();
     u_cfg_monitor.report();
-    $display("RUN seed=%0d core_phase=%0.2f rx_phase=%0.2f cfg_phase=%0.2f end=%0.1f",
-             run_seed, core_phase, rx_phase, cfg_phase, $realtime);
+    $display("RUN seed=%0d core_phase=%0.2f rx_phase=%0.2f cfg_phase=%0.2f end=%0.1f sdf=%0s",
+             run_seed, core_phase, rx_phase, cfg_phase, $realtime, sdf_file);
     $finish;
   end
 

@@ -1,5 +1,5 @@
 #!/bin/sh
-# OCC and clk_cfg switch simulation on the final netlist, with SDF at SS and FF
+# OCC and clk_cfg switch simulation on the final netlist, without delays and with SDF at SS and FF
 set -eu
 
 repo=$(cd "$(dirname "$0")/../.." && pwd)
@@ -9,11 +9,10 @@ runs=${RUNS:-64}
 jobs=${JOBS:-2}
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 stdcell=$FLOW_HOME/platforms/asap7/verilog/stdcell
-corners="slow fast"
 
 # Outputs of verify/occ/final_sdf.tcl, one session per corner
-for corner in $corners; do
-  for file in cells_$corner.txt latency_$corner.txt prach_$corner.sdf.gz; do
+for corner in slow fast; do
+  for file in cells_$corner.txt latency_$corner.txt sinks_$corner.txt prach_$corner.sdf.gz; do
     if [ ! -s "$build/$file" ]; then
       echo "FAIL: no $build/$file"
       exit 1
@@ -37,10 +36,53 @@ else
     --sdf "$build/prach_slow.sdf.gz" "$build/prach_fast.sdf.gz" --out "$build"
 fi
 
+# Duty-cycle distortion at the clock sinks from static timing
+# A clean clock leaves each sink with a high phase of half its period plus its
+# fall latency less its rise latency, late at SS and early at FF as the SDF
+# passes below take them.
+for corner in slow fast; do
+  case $corner in
+    slow) column=5; name=SS ;;
+    fast) column=4; name=FF ;;
+  esac
+  if ! summary=$(awk -v column=$column -v corner=$name '
+    BEGIN { half["clk_core"] = 452.1; half["clk_rx"] = 620.6; half["clk_cfg"] = 4000; half["scan_clk"] = 5000 }
+    NF != 7 || !($2 in half) { print "FAIL: unparsed line " FNR ": " $0; bad = 1; next }
+    {
+      key = $2 " " $3
+      skew = $(column + 2) - $column
+      if (!(key in count) || skew < low[key]) low[key] = skew
+      if (!(key in count) || skew > high[key]) high[key] = skew
+      count[key]++
+    }
+    END {
+      for (key in count) {
+        split(key, part, " ")
+        printf "%s duty cycle at %d %s clock pins on %s: high %.2f to %.2f ps, low %.2f to %.2f ps (half period %s ps)\n",
+               corner, count[key], part[2], part[1], half[part[1]] + low[key], half[part[1]] + high[key],
+               half[part[1]] - high[key], half[part[1]] - low[key], half[part[1]]
+      }
+      if (!("clk_core flop" in count) || !("clk_rx flop" in count) || !("clk_cfg flop" in count)) {
+        print "FAIL: no flop clock pins of some clock"
+        bad = 1
+      }
+      exit bad
+    }' "$build/sinks_$corner.txt"); then
+    echo "$summary"
+    echo "FAIL: $build/sinks_$corner.txt"
+    exit 1
+  fi
+  echo "$summary" | sort
+done
+
+# The zero-delay pass runs the same bench and cut with no SDF, so a clean
+# pulse is exactly half a period and every phase is held to that. The SDF
+# passes hold each phase to the clean pulse at its output.
 status=0
-for corner in $corners; do
+for corner in zero slow fast; do
   # SS runs on the late delays of its SDF, FF on the early ones.
   case $corner in
+    zero) select=typ; name=zero-delay ;;
     slow) select=max; column=6; name=SS ;;
     fast) select=min; column=5; name=FF ;;
   esac
@@ -61,34 +103,42 @@ for corner in $corners; do
   fi
 
   # Latency of each output from static timing, per source clock and edge
-  latency=$(awk -v column=$column '
-    $1 == "u_occ_core.u_clk_join.u_cell/Y" { output = "core" }
-    $1 == "u_occ_rx.u_clk_join.u_cell/Y" { output = "rx" }
-    $1 == "u_switch_cfg.u_clk_join.u_cell/Y" { output = "cfg" }
-    $1 ~ /u_clk_join.u_cell\/Y$/ && $3 == $4 {
-      source = $2 == "scan_clk" ? "scan" : "func"
-      printf "+%s_%s_%s=%s\n", output, source, $4, $column
-    }' "$build/latency_$corner.txt")
-  if [ "$(echo "$latency" | wc -l)" -ne 12 ]; then
-    echo "FAIL: $build/latency_$corner.txt does not give both edges of both clocks at the three outputs"
-    exit 1
-  fi
-  echo "$name latency (ps):" $latency
+  # Without delays the bench expects every output edge in the time step of its
+  # source edge.
+  if [ "$corner" = zero ]; then
+    timing=+zero_delay
+    latency=
+  else
+    timing="-sdf-warn +sdf=$build/prach_$corner.cut.sdf"
+    latency=$(awk -v column=$column '
+      $1 == "u_occ_core.u_clk_join.u_cell/Y" { output = "core" }
+      $1 == "u_occ_rx.u_clk_join.u_cell/Y" { output = "rx" }
+      $1 == "u_switch_cfg.u_clk_join.u_cell/Y" { output = "cfg" }
+      $1 ~ /u_clk_join.u_cell\/Y$/ && $3 == $4 {
+        source = $2 == "scan_clk" ? "scan" : "func"
+        printf "+%s_%s_%s=%s\n", output, source, $4, $column
+      }' "$build/latency_$corner.txt")
+    if [ "$(echo "$latency" | wc -l)" -ne 12 ]; then
+      echo "FAIL: $build/latency_$corner.txt does not give both edges of both clocks at the three outputs"
+      exit 1
+    fi
+    echo "$name latency (ps):" $latency
 
-  # Phases at the clock gate outputs from static timing
-  # Icarus takes only the unconditional delay of each gate's falling arc, so
-  # the phases there are given as static timing has them.
-  awk -v column=$column -v corner=$name '
-    BEGIN { half["clk_core"] = 452.1; half["clk_rx"] = 620.6; half["clk_cfg"] = 4000; half["scan_clk"] = 5000 }
-    $1 ~ /_gate.u_cell\/GCLK$/ && $3 == $4 { latency[$1 " " $2 " " $4] = $column; pins[$1 " " $2] = 1 }
-    END {
-      for (key in pins) {
-        split(key, part, " ")
-        skew = latency[key " fall"] - latency[key " rise"]
-        printf "%s static timing %s on %s: high %.2f ps, low %.2f ps\n", corner, part[1], part[2],
-               half[part[2]] + skew, half[part[2]] - skew
-      }
-    }' "$build/latency_$corner.txt" | sort
+    # Phases at the clock gate outputs from static timing
+    # Icarus takes only the unconditional delay of each gate's falling arc, so
+    # the phases there are given as static timing has them.
+    awk -v column=$column -v corner=$name '
+      BEGIN { half["clk_core"] = 452.1; half["clk_rx"] = 620.6; half["clk_cfg"] = 4000; half["scan_clk"] = 5000 }
+      $1 ~ /_gate.u_cell\/GCLK$/ && $3 == $4 { latency[$1 " " $2 " " $4] = $column; pins[$1 " " $2] = 1 }
+      END {
+        for (key in pins) {
+          split(key, part, " ")
+          skew = latency[key " fall"] - latency[key " rise"]
+          printf "%s static timing %s on %s: high %.2f ps, low %.2f ps\n", corner, part[1], part[2],
+                 half[part[2]] + skew, half[part[2]] - skew
+        }
+      }' "$build/latency_$corner.txt" | sort
+  fi
 
   # Runs
   # Each run has its own seed for the clk_core and clk_rx phases and the
@@ -97,8 +147,8 @@ for corner in $corners; do
   while [ "$run" -lt "$runs" ]; do
     phase=$(awk -v run="$run" -v runs="$runs" 'BEGIN { printf "%.2f", 8000 * run / runs }')
     trace=
-    if [ "$run" -eq 0 ]; then trace=+trace; fi
-    vvp -n "$build/occ_tb_$corner.vvp" -sdf-warn +sdf="$build/prach_$corner.cut.sdf" $latency $trace \
+    if [ "$run" -eq 0 ] && [ "$corner" != zero ]; then trace=+trace; fi
+    vvp -n "$build/occ_tb_$corner.vvp" $timing $latency $trace \
       +seed=$((run + 1)) +cfg_phase="$phase" > "$build/run_${corner}_$run.log" 2>&1 &
     run=$((run + 1))
     if [ $((run % jobs)) -eq 0 ]; then wait; fi
@@ -126,6 +176,7 @@ for corner in $corners; do
       split($5, field, "=")
       keep_min(phase, "min", field[2] + 0)
       keep_max(phase, "max", field[2] + 0)
+      if (($7 == "sdf=none") != (corner == "zero-delay")) wrong_timing++
     }
     /^ERROR / {
       errors++
@@ -160,11 +211,18 @@ for corner in $corners; do
       }
     }
     END {
-      failed = (errors > 0 || clocks != 3)
+      failed = (errors > 0 || clocks != 3 || wrong_timing > 0)
+      if (wrong_timing > 0) print corner, "FAIL:", wrong_timing, "runs with the wrong delays"
       for (c = 1; c <= clocks; c++) {
         name = order[c]
         status = "PASS"
         if (results[name] != runs || clock_errors[name] > 0) {
+          status = "FAIL"
+          failed = 1
+        }
+        # Each run has three captures with the enable of an OCC set and four
+        # with it clear, three for the other OCC and one before test mode ends.
+        if (name != "clk_cfg" && (pairs[name] != 3 * runs || empty[name] != 4 * runs)) {
           status = "FAIL"
           failed = 1
         }
