@@ -49,7 +49,8 @@ for corner in slow fast; do
     BEGIN { half["clk_core"] = 452.1; half["clk_rx"] = 620.6; half["clk_cfg"] = 4000; half["scan_clk"] = 5000 }
     NF != 7 || !($2 in half) { print "FAIL: unparsed line " FNR ": " $0; bad = 1; next }
     {
-      key = $2 " " $3
+      kind = $1 ~ /^u_(occ_core|occ_rx|switch_cfg)[._]/ ? "control " $3 : $3
+      key = $2 "," kind
       skew = $(column + 2) - $column
       if (!(key in count) || skew < low[key]) low[key] = skew
       if (!(key in count) || skew > high[key]) high[key] = skew
@@ -57,12 +58,12 @@ for corner in slow fast; do
     }
     END {
       for (key in count) {
-        split(key, part, " ")
+        split(key, part, ",")
         printf "%s duty cycle at %d %s clock pins on %s: high %.2f to %.2f ps, low %.2f to %.2f ps (half period %s ps)\n",
                corner, count[key], part[2], part[1], half[part[1]] + low[key], half[part[1]] + high[key],
                half[part[1]] - high[key], half[part[1]] - low[key], half[part[1]]
       }
-      if (!("clk_core flop" in count) || !("clk_rx flop" in count) || !("clk_cfg flop" in count)) {
+      if (!("clk_core,flop" in count) || !("clk_rx,flop" in count) || !("clk_cfg,flop" in count)) {
         print "FAIL: no flop clock pins of some clock"
         bad = 1
       }
