@@ -196,7 +196,8 @@ FF as the simulation below uses them. Because the rise and fall delays
 differ, a clean functional pulse leaves the OCC with its high phase 9.7 ps
 longer and its low phase 9.7 ps shorter than half a period at SS (clk_core,
 9.6 ps on clk_rx). Every pulse of the clock, in any mode, carries this
-duty-cycle distortion of its path.
+duty-cycle distortion of its path, and the tree below the OCC adds to it. The
+integration notes give the figures at the flops and macros (section Clocks).
 
 Mode changes
 ------------
@@ -214,9 +215,13 @@ Netlist simulation
 ------------------
 
 ``verify/occ/run.sh`` checks all of this on the final, scan-inserted and
-routed netlist, with delays from its extracted parasitics. ``make occ-sim``
-runs it on the current build's final database, after ``finish``, and ``make
-signoff`` runs it among the project's own checks. The run has three steps:
+routed netlist, once without delays and once with the delays of its
+extracted parasitics at each of SS and FF. ``make occ-sim`` runs it on the
+current build's final database, after ``finish``, and ``make signoff`` runs
+it among the project's own checks. Another final database, such as the
+ECO's, is simulated with ``OCC_RESULTS`` set to its results folder and
+``OCC_OUT`` to a folder of its own (``build/verify/occ_final`` by default).
+The run has three steps:
 
 1. ``verify/occ/final_sdf.tcl`` opens the final database at one corner per
    session (SS and FF Liberty, the extracted SPEF and the final SDC) and
@@ -225,9 +230,9 @@ signoff`` runs it among the project's own checks. The run has three steps:
    to the ports, which is 130 cells in run 15: the 41 OCC and switch cells,
    the clock trees from the three clock pins to the ICGs and to the control
    flops (with three delay buffers ahead of the switch's scan_clk gate), and the
-   buffers of the mode inputs. It also writes the latency of
-   every clock at every output pin of these cells, without the variation
-   derate, because SDF carries none.
+   buffers of the mode inputs. It also writes the latency of every clock at
+   every output pin of these cells and at every flop and macro clock pin of
+   the block, without the variation derate, because SDF carries none.
 2. ``verify/occ/cut_netlist.py`` cuts these cells out of the final netlist and
    both SDF files. Icarus reads no escaped identifiers in SDF, so each instance
    gets a plain name in the cut netlist and in its SDF alike, with each
@@ -235,8 +240,10 @@ signoff`` runs it among the project's own checks. The run has three steps:
    (``names.txt`` in the build folder maps them back). The kit ships Verilog
    models for RVT cells only, so LVT and SLVT cells are simulated with the RVT
    model of the same function, with their own SDF delays.
-3. Icarus simulates the cut with the kit's cell models in 64 runs per corner,
-   SS on the late and FF on the early delays of its SDF. Each run gives
+3. Icarus simulates the cut with the kit's cell models in three passes of 64
+   runs. The zero-delay pass reads no SDF, so every cell keeps the zero
+   delays of its model's specify block. The SS pass runs on the late and the
+   FF pass on the early delays of its SDF. Each run gives
    clk_core and clk_rx random phases and steps the clk_cfg phase by 125 ps
    across one period. A run goes from functional mode into shift, through six
    captures that alternate between the two OCCs with shift in between, and
@@ -284,32 +291,48 @@ same database:
      - 4995.30 ps or more
 
 The bench expects each output to be a copy of its source clock delayed by the
-static-timing latency at that output, edge for edge. Icarus applies SDF values
+static-timing latency at that output, edge for edge. Without delays that
+latency is 0, so every output edge must come in the time step of its source
+edge, and a clean functional pulse is exactly half the functional period.
+Each OCC's control flops and functional ICG hang on one trunk net, so in the
+zero-delay pass they all see a clock edge before any of them changes its
+output. Icarus applies SDF values
 in the time unit of the cell models (1 ns, with 10 ps precision) and ignores
 the file's TIMESCALE, so the bench runs on a 1 ns unit that stands for 1 ps
 and the SDF is written in ps. Each delay then keeps 0.01 ps. A run fails
 when:
 
 * an OCC gives other than two pulses after a fall of ``scan_en`` with its
-  enable set, or any pulse with its enable clear,
-* an output edge is more than 0.25 ps from the expected edge of its source,
-  which also catches a pulse that is cut short, stretched or comes from
-  neither clock,
-* a high or low phase of an output is shorter than that of a clean
-  functional pulse at that output (half the functional period, widened or
-  narrowed by the difference of the fall and rise latency) by more than
-  0.25 ps,
+  enable set, or any pulse with its enable clear, or a pass counts other
+  than three pairs and four empty captures per run at an OCC,
+* an output edge is more than the tolerance from the expected edge of its
+  source, which also catches a pulse that is cut short, stretched or comes
+  from neither clock,
+* a high or low phase of an output is shorter than half the functional
+  period in the zero-delay pass, or shorter than that of a clean functional
+  pulse at that output (half the functional period, widened or narrowed by
+  the difference of the fall and rise latency) in the SDF passes, by more
+  than the tolerance,
 * a scan_clk pulse goes missing in shift or one passes outside shift,
 * the functional clock misses a pulse in functional mode, or an output is
   unknown,
-* the SDF annotation reports any error or warning, a run does not finish, or
-  a file of the earlier steps is missing.
+* the SDF annotation reports any error or warning, a run of the zero-delay
+  pass reads an SDF file or a run of an SDF pass reads none, a run does not
+  finish, or a file of the earlier steps is missing or has a line that the
+  script cannot read.
 
-The tolerance of 0.25 ps covers the rounding of each delay to 0.01 ps and the
-ICG's state-dependent falling delay above. The script prints one line per
-output and corner and exits with a non-zero status on any failure. ``RUNS``
-sets the number of runs, and ``KEEP_CUT=1`` simulates a cut netlist and SDF
-already in the build folder, for example a hand-edited copy.
+With SDF the tolerance is 0.25 ps, which covers the rounding of each delay to
+0.01 ps and the ICG's state-dependent falling delay above. Without delays it
+is 0.005 ps, half the time step, so a phase one step short of half a period
+fails. The zero-delay pass checks the specification's target as it is
+written. The SDF passes cannot, because a clean pulse already leaves each OCC
+with a low phase shorter than half a period, so they hold every phase to the
+clean pulse at the same output and check what a zero-delay run cannot show,
+that the cut's real delays cut no pulse either. The script prints the duty
+cycle at the clock sinks, then one line per output and pass, and exits with a
+non-zero status on any failure. ``RUNS`` sets the number of runs, and
+``KEEP_CUT=1`` simulates a cut netlist and SDF already in the build folder,
+for example a hand-edited copy.
 
 The RTL-synthesized netlist that this simulation used before is no longer
 simulated. The final netlist contains the same cells, and the bench's OCC test
@@ -318,8 +341,70 @@ covers the RTL.
 Results
 ~~~~~~~
 
-From the OCC simulation that ``make signoff`` ran on the final database of
-run 15 (flow commit 72a7c2b), 64 runs per corner:
+The figures come from ``make occ-sim`` on the build of run 17, whose final
+database is byte for byte that of run 15 (flow commit 72a7c2b), with 64 runs
+per pass. The zero-delay pass is held to half the functional period:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Zero delay
+     - clk_core OCC
+     - clk_rx OCC
+     - clk_cfg switch
+   * - captures with the enable set, two pulses
+     - 192 of 192
+     - 192 of 192
+     -
+   * - captures with the enable clear, no pulse
+     - 256 of 256
+     - 256 of 256
+     -
+   * - launch edge after the fall of ``scan_en``
+     - 4
+     - 4
+     -
+   * - launch to capture (ps)
+     - 904.2
+     - 1241.2
+     -
+   * - scan_clk pulses passed
+     - 5362
+     - 5362
+     - 5746
+   * - functional pulses after ``test_mode`` rises
+     - 2
+     - 2
+     - 2
+   * - functional clock returns on edge
+     - 3
+     - 3
+     - 3
+   * - half a functional period, the limit (ps)
+     - 452.10
+     - 620.60
+     - 4000.00
+   * - shortest high phase (ps)
+     - 452.10
+     - 620.60
+     - 4000.00
+   * - shortest low phase (ps)
+     - 452.10
+     - 620.60
+     - 4000.00
+
+Every zero-delay run passed. Each OCC gave exactly two full-period pulses per
+capture trigger, and no high or low phase at any mode change was shorter
+than half the functional period. Without delays the synchronizers and the
+outputs act at the pin edge itself, so the point in the cycle where
+``test_mode`` changes makes no difference, and the functional branch always
+stops after two pulses and returns on the third edge. With delays it does,
+as described under Mode changes, and the SDF passes below see two or three
+pulses and the third or fourth edge.
+
+The SDF passes are held to the clean pulse at each output. Their figures
+equal those of run 15's sign-off run:
 
 .. list-table::
    :header-rows: 1
@@ -424,16 +509,42 @@ run 15 (flow commit 72a7c2b), 64 runs per corner:
      - 0.07
      - 0.01
 
-Every run passed. No mode change made a phase shorter than a clean functional
-pulse at the same output, within the 0.25 ps tolerance. The shortest phases
-fall below half a period only by the duty-cycle distortion of the clock path,
-9.7 ps at most on the OCCs (clk_core low phase at SS) and 10.4 ps on the
-clk_cfg switch, and every functional pulse carries the same distortion. The
-clk_cfg switch passes 384 more scan_clk pulses than the OCCs, one per
-capture. In run 15, where other checks of the sign-off run shared the
-machine, the FF timing session took about 55 s on two threads, and the cut,
-the compilation and the 128 simulations 27 s after it (from the times of
-their files).
+Every SDF run passed. No mode change made a phase shorter than a clean
+functional pulse at the same output, within the 0.25 ps tolerance. The
+shortest phases fall below half a period only by the duty-cycle distortion
+of the clock path, 9.7 ps at most on the OCCs (clk_core low phase at SS) and
+10.4 ps on the clk_cfg switch, and every functional pulse carries the same
+distortion. The clk_cfg switch passes 384 more scan_clk pulses than the
+OCCs, one per capture. On run 17's build ``make occ-sim`` took 2 min 6 s:
+about 50 s for each timing session on two threads, then 25 s for the cut,
+the compilations and the 192 simulations.
+
+The zero-delay pass was seen to fail on two broken copies of run 17's cut,
+each simulated with ``KEEP_CUT=1`` on two threads in about 17 s:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Copy
+     - Zero-delay pass
+   * - clk_core functional ICG replaced by an AND2 cell of its enable and
+       clock, without the latch
+     - ``high phase of 0.00 ps, shorter than 452.10 ps`` and ``functional
+       pulse cut short or stretched`` where the functional clock stops after
+       ``test_mode`` rises, and ``capture pulse 3 after the scan_en fall`` at
+       the end of every pair, so no clk_core pair passed (704 errors)
+   * - the three-input NAND of the clk_core functional enable replaced by a
+       two-input NAND without the second pulse flag
+     - ``1 pulses after the scan_en fall, expected 2`` on all 192 clk_core
+       captures
+
+In both copies the SDF passes failed as well, on the annotation (``is not a
+ICGx3_ASAP7_75t_R``, ``is not a NAND3x1_ASAP7_75t_R``) and on the same
+clk_core pulses, and the clk_rx OCC and the clk_cfg switch passed. The duty
+cycle summary failed on a copy of the sink latency file without the clk_rx
+flops (``no flop clock pins of some clock``) and on one with a short line
+(``unparsed line``).
 
 On run 12 the same script failed on two broken copies of that run's cut,
 each simulated with ``KEEP_CUT=1`` on two threads in about 20 s. With 20 ps
@@ -447,7 +558,7 @@ on all 192 clk_core captures at each corner, and the SDF annotation failed
 with ``Could not find intermodpath`` for the removed input and ``is not a
 NAND3x1_ASAP7_75t_R`` for the cell. The clk_rx OCC and the clk_cfg switch
 passed in both copies, and the unchanged cut passed on the same setup. The
-broken copies have not been made again from run 15's cut.
+copy with the added SDF delay has not been made again since.
 
 Waveforms
 ~~~~~~~~~
@@ -682,8 +793,11 @@ What is not covered
 
 The simulation cannot show a synchronizer resolving late, and Icarus runs no
 timing checks, so setup and hold of the OCC flops and the ICG enables rest on
-static timing of the same database. The clock tree from each OCC output to its
-flops is not simulated, and its duty-cycle distortion and minimum pulse width
-are left to static timing. The delays are nominal at each corner, without the
-5% variation derate of sign-off. Run 15's extraction wrote the same parasitics
-for SS and FF, so the two SDF files differ only in the cell libraries.
+static timing of the same database. The zero-delay pass orders every edge by
+the netlist alone, so it shows no race that real delays make, which is what
+the SDF passes are for. The clock tree from each OCC output to its flops is
+not simulated. Its duty-cycle distortion is taken from static timing of the
+same sessions, and minimum pulse width is left to static timing. The delays
+are nominal at each corner, without the 5% variation derate of sign-off. Run
+15's extraction wrote the same parasitics for SS and FF, so the two SDF files
+differ only in the cell libraries.

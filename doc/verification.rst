@@ -189,16 +189,22 @@ Own checks
        trips, and that every stored case still agrees with the model.
    * - ``verify/occ/run.sh`` (``make occ-sim``)
      - Icarus simulation of both OCCs and the clk_cfg switch, cut with their
-       clock trees from the final routed netlist (165 cells), with SDF from
-       the extracted parasitics at SS and FF and 64 runs per corner with the
-       clk_cfg phase swept: exactly two full-period pulses per capture
-       trigger, every output edge within 0.25 ps of its static-timing
-       latency, and no phase at any mode change shorter than a clean
-       functional pulse. On run 9 it failed with 20 ps added to the rise
-       delay of the clk_core functional ICG in the SDF (a high phase of
-       436.09 ps against 456.19 ps) and with the NAND3 of the clk_core enable
+       clock trees from the final routed netlist (130 cells), in 64 runs
+       per pass with the clk_cfg phase swept. Without delays, exactly two
+       full-period pulses per capture trigger and no phase at any mode
+       change shorter than half the functional period. With SDF from the
+       extracted parasitics at SS and FF, the same pulses, every output
+       edge within 0.25 ps of its static-timing latency, and no phase at any
+       mode change shorter than a clean functional pulse at that output.
+       It also prints the duty cycle at every flop and macro clock pin from
+       static timing. On run 17's cut the zero-delay pass failed with the
+       clk_core functional ICG replaced by an AND2 without the latch (a high
+       phase of 0.00 ps against 452.10 ps where the clock stops after
+       ``test_mode`` rises) and with the NAND3 of the clk_core enable
        swapped for a NAND2 without the second pulse flag (one pulse per
-       capture).
+       capture). On run 9 the SDF passes failed with 20 ps added to the rise
+       delay of the clk_core functional ICG in the SDF (a high phase of
+       436.09 ps against 456.19 ps).
    * - ``verify/scan/run.sh`` (``make scan-sim``)
      - Gate-level Icarus simulation of the placed, scan-stitched netlist in
        shift mode: traces all 16 chains from ``scan_out`` back to ``scan_in``,
