@@ -515,7 +515,7 @@ shortest phases fall below half a period only by the duty-cycle distortion
 of the clock path, 9.7 ps at most on the OCCs (clk_core low phase at SS) and
 10.4 ps on the clk_cfg switch, and every functional pulse carries the same
 distortion. The clk_cfg switch passes 384 more scan_clk pulses than the
-OCCs, one per capture. On run 17's build ``make occ-sim`` took 2 min 6 s:
+OCCs, one per capture. On run 17's build ``make occ-sim`` took about 2 min 10 s:
 about 50 s for each timing session on two threads, then 25 s for the cut,
 the compilations and the 192 simulations.
 
