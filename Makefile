@@ -229,8 +229,8 @@ signoff-run: finish
 	python3 scripts/ir_summary.py build/signoff/prach/ir > build/signoff/ir_worst.txt || status=1; \
 	exit $$status
 
-signoff: finish views
-	$(MAKE) -k -j3 signoff-run own-checks
+signoff: finish views eco-finish
+	$(MAKE) -k -j4 signoff-run own-checks eco-signoff-run eco-own-checks
 
 # Worst path of each mode and check and the worst IR drop per rail, excerpted
 # from a sign-off run's reports for the integration notes. It reads the
@@ -247,13 +247,17 @@ report-excerpts:
 bench:
 	signoff run signoff/prach.toml --only lock,design,bench,coverage,mutants
 
+# The bench of release 1.2 on the patched copy, with its coverage
+eco-bench: eco-source
+	signoff run signoff/prach_counters.toml --only lock,design,bench,coverage --out build/signoff/prach_counters_bench
+
 signoff-early: place
 	signoff run signoff/prach.toml --early $(PLACED)
 
 # What CI runs on every landing. The bench runs beside the flow, and the
 # checks on the placed design run side by side.
 ci:
-	$(MAKE) -j2 bench place
+	$(MAKE) -j3 bench eco-bench place
 	$(MAKE) -j6 check-constraints signoff-early check-floorplan
 
 clean-flow:
@@ -291,6 +295,11 @@ eco-synth: eco-source
 ECO_GENERIC = $(ECO_DIR)/plan
 eco-generic: eco-synth
 	mkdir -p $(ECO_GENERIC)
+	$(ECO_STAGE) generic --key "$(DONT_USE)" --inputs $(RESULTS)/1_1_yosys_canonicalize.rtlil \
+	  $(ECO_RESULTS)/1_1_yosys_canonicalize.rtlil flow/eco_generic.tcl flow/synth.mk \
+	  --outputs $(ECO_GENERIC)/old_generic.json $(ECO_GENERIC)/new_generic.json -- $(MAKE) --no-print-directory eco-generic-run
+
+eco-generic-run:
 	$(ORFS) run-yosys RUN_YOSYS_ARGS="-q -c flow/eco_generic.tcl" \
 	  ECO_GENERIC_IN=$(CURDIR)/$(RESULTS)/1_1_yosys_canonicalize.rtlil ECO_GENERIC_OUT=$(CURDIR)/$(ECO_GENERIC)/old_generic.json & \
 	old=$$!; \
@@ -319,4 +328,47 @@ ECO_EXTRA = $(ECO_DIR)/plan/access_nets.txt
 
 eco-route: eco-plan
 	$(ECO_STAGE) route --inputs $(ECO_BUILD)/stamps/plan.sha256 $(ECO_START)/6_final.odb flow/eco_functional.tcl \
-	  --outputs $(ECO_RESULTS)/6_1_fill.odb -- sh flow/eco_route.sh "$(ECO_ORFS)" $(ECO_START) $(ECO_RESULTS) $(ECO_PLAN) $(ECO_EXTRA)
+	  --outputs $(ECO_RESULTS)/6_1_fill.odb -- env ECO_ORFS='$(ECO_ORFS)' sh flow/eco_route.sh $(ECO_START) $(ECO_RESULTS) $(ECO_PLAN) $(ECO_EXTRA)
+
+# Final report, netlist, SPEF and GDS of the ECO's database
+ECO_FINAL = $(ECO_RESULTS)/6_final.odb
+
+eco-finish: eco-route
+	$(ECO_STAGE) finish --inputs $(ECO_BUILD)/stamps/route.sha256 --outputs $(ECO_FINAL) $(ECO_RESULTS)/6_final.gds -- \
+	  $(ECO_ORFS) do-6_final.sdc do-6_report do-gds
+
+# The ECO alone, on an existing build of release 1.1 whose stages it does not
+# run again
+eco-counters: eco-finish
+
+# Sign-off of release 1.2 and the project's own checks on its database
+ECO_OWN_CHECKS = eco-scan-final eco-occ-sim eco-xcheck eco-clocks-final eco-cells-final eco-floorplan-final
+
+eco-signoff-run: eco-finish
+	status=0; signoff run signoff/prach_counters.toml $(SIGNOFF_ARGS) || status=1; \
+	python3 scripts/ir_summary.py build/signoff/prach_counters/ir > build/signoff/ir_worst_counters.txt || status=1; \
+	exit $$status
+
+eco-scan-final: eco-finish
+	BUILD_DIR=$(CURDIR)/build/verify_scan_counters verify/scan/run.sh $(ECO_FINAL)
+
+eco-occ-sim: eco-finish
+	$(MAKE) --no-print-directory occ-sim OCC_RESULTS=$(ECO_RESULTS) OCC_OUT=build/verify/occ_counters
+
+eco-xcheck: eco-source
+	FILE_LIST=$(ECO_DIR)/rtl/files.f BUILD_DIR=$(CURDIR)/build/verify/xcheck_counters verify/xcheck/run.sh
+
+eco-clocks-final: eco-finish
+	$(MAKE) --no-print-directory clocks-final CLOCKS_RESULTS=$(ECO_RESULTS) CLOCKS_REPORT=$(ECO_BUILD)/reports/clocks_final.txt
+
+eco-cells-final: eco-finish
+	CHECK_ODB=$(ECO_FINAL) openroad -no_splash -exit scripts/check_cells.tcl
+
+eco-floorplan-final: eco-finish
+	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan_counters \
+	  FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb CHECK_ODB=$(ECO_FINAL)
+
+eco-own-checks: $(ECO_OWN_CHECKS)
+
+.PHONY: eco-bench eco-source eco-synth eco-generic eco-generic-run eco-plan eco-route eco-finish eco-counters \
+  eco-signoff-run eco-own-checks $(ECO_OWN_CHECKS)

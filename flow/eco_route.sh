@@ -2,11 +2,10 @@
 # Runs the ECO's routing session, and again with the nets of pins that lost
 # their access points (DRT-1231) routed anew too
 set -u
-orfs=$1
-start=$2
-results=$3
-plan=$4
-extra=$5
+start=$1
+results=$2
+plan=$3
+extra=$4
 
 mkdir -p "$results"
 : > "$extra"
@@ -14,7 +13,7 @@ cp "$start/5_route.sdc" "$start/6_1_fill.sdc" "$results/"
 for try in 1 2 3 4; do
   log=$results/eco_route_try$try.log
   rm -f "$results/6_1_fill.odb"
-  $orfs NUM_CORES=12 run RUN_SCRIPT=flow/eco_functional.tcl RUN_LOG_NAME_STEM=eco_functional_$try \
+  eval "$ECO_ORFS" NUM_CORES=12 run RUN_SCRIPT=flow/eco_functional.tcl RUN_LOG_NAME_STEM=eco_functional_$try \
     ECO_START="$start/6_final.odb" ECO_PLAN="$plan" ECO_ACCESS_PINS="$extra" \
     ECO_REROUTED="$results/eco_rerouted.txt" > "$log" 2>&1
   status=$?
