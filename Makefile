@@ -315,10 +315,10 @@ ECO_SUMMARY = $(ECO_DIR)/plan/summary.json
 eco-plan: eco-generic
 	test -f $(ECO_START)/6_final.odb || { echo "no start database $(ECO_START)/6_final.odb: run make finish"; exit 1; }
 	$(ECO_STAGE) plan --inputs $(ECO_GENERIC)/old_generic.json $(ECO_GENERIC)/new_generic.json $(ECO_RESULTS)/1_2_yosys.v \
-	  $(ECO_START)/6_final.v flow/eco_cones.py --outputs $(ECO_PLAN) $(ECO_SUMMARY) -- \
+	  $(ECO_START)/6_final.v flow/eco_cones.py --outputs $(ECO_PLAN) $(ECO_SUMMARY) $(ECO_DIR)/plan/removed.toml -- \
 	  python3 flow/eco_cones.py --old-generic $(ECO_GENERIC)/old_generic.json --new-generic $(ECO_GENERIC)/new_generic.json \
 	    --new $(ECO_RESULTS)/1_2_yosys.v --final $(ECO_START)/6_final.v --prefix eco_counters \
-	    --tcl $(ECO_PLAN) --summary $(ECO_SUMMARY)
+	    --tcl $(ECO_PLAN) --summary $(ECO_SUMMARY) --frozen $(ECO_DIR)/plan/removed.toml
 
 # The edits, placement and routing on the start database. A try that stops
 # on a pin without access (DRT-1231) is made again with that pin's net also
@@ -327,7 +327,7 @@ ECO_FINAL = $(ECO_RESULTS)/6_final.odb
 ECO_EXTRA = $(ECO_DIR)/plan/access_nets.txt
 
 eco-route: eco-plan
-	$(ECO_STAGE) route --inputs $(ECO_BUILD)/stamps/plan.sha256 $(ECO_START)/6_final.odb flow/eco_functional.tcl \
+	$(ECO_STAGE) route --inputs $(ECO_PLAN) $(ECO_START)/6_final.odb flow/eco_functional.tcl flow/eco_route.sh \
 	  --outputs $(ECO_RESULTS)/6_1_fill.odb -- env ECO_ORFS='$(ECO_ORFS)' sh flow/eco_route.sh $(ECO_START) $(ECO_RESULTS) $(ECO_PLAN) $(ECO_EXTRA)
 
 # Final report, netlist, SPEF and GDS of the ECO's database

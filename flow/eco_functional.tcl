@@ -165,6 +165,70 @@ if {[env_var_exists_and_non_empty ECO_ACCESS_PINS] && [file exists $::env(ECO_AC
   }
   close $handle
 }
+# Routed nets whose M1 or M2 wires cross a new cell are routed anew as well.
+# The router would otherwise rip them up itself to reach the new pins, and
+# in an incremental route a net that was routed when pin access was computed
+# has no access points at its other pins: the first tries stopped so with
+# DRT-1231 on the scan enable pins of untouched flops (runs 16 and 18).
+set margin [expr {$dbu / 10}]
+set tile [expr {2 * $dbu}]
+set grid {}
+foreach inst $new_cells {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  for {set tx [expr {$x0 / $tile}]} {$tx <= $x1 / $tile} {incr tx} {
+    for {set ty [expr {$y0 / $tile}]} {$ty <= $y1 / $tile} {incr ty} {
+      dict lappend grid $tx,$ty [list $x0 $y0 $x1 $y1]
+    }
+  }
+}
+proc crosses_new_cell {x0 y0 x1 y1} {
+  for {set tx [expr {$x0 / $::tile}]} {$tx <= $x1 / $::tile} {incr tx} {
+    for {set ty [expr {$y0 / $::tile}]} {$ty <= $y1 / $::tile} {incr ty} {
+      if {![dict exists $::grid $tx,$ty]} continue
+      foreach box [dict get $::grid $tx,$ty] {
+        lassign $box bx0 by0 bx1 by1
+        if {$x0 <= $bx1 && $bx0 <= $x1 && $y0 <= $by1 && $by0 <= $y1} { return 1 }
+      }
+    }
+  }
+  return 0
+}
+set decoder [odb::dbWireDecoder]
+set neighbours 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $reroute [$net getName]]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  $decoder begin $wire
+  set last {}
+  set crossing 0
+  while {!$crossing} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set last {}
+      continue
+    }
+    if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} continue
+    set point [lrange [$decoder getPoint] 0 1]
+    if {[[$decoder getLayer] getName] in {M1 M2}} {
+      lassign [expr {[llength $last] ? $last : $point}] ax ay
+      lassign $point bx by
+      set crossing [crosses_new_cell [expr {min($ax, $bx)}] [expr {min($ay, $by)}] [expr {max($ax, $bx)}] [expr {max($ay, $by)}]]
+    }
+    set last $point
+  }
+  if {$crossing} {
+    dict set reroute [$net getName] $net
+    incr neighbours
+  }
+}
+utl::info FLW 940 "$neighbours routed nets cross a new cell on M1 or M2"
+
 foreach net [dict values $reroute] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

@@ -1,13 +1,33 @@
 # prach release 1.2: saturating counters, a functional ECO on release 1.1's
-# final database. The same locked limits as release 1.1.
-include = ["signoff/prach.limits.toml", "signoff/prach.bumps.toml", "signoff/prach.common.toml"]
+# final database, signed off with the same locked limits as release 1.1
+include = ["signoff/prach.limits.toml", "signoff/prach.bumps.toml", "signoff/prach.common.toml",
+  "signoff/prach_counters.removed.toml"]
 design = "eco/counters/design.json"
+
+# Six times every tool's usual time, as for release 1.1
 patience = 6
 
 [vars]
 results = "build/eco/counters/flow/results/asap7/prach/base"
+start = "build/flow/results/asap7/prach/base"
 
+# The synthesized netlist of the patched RTL, so that the bench on netlists,
+# the equivalence check and the register comparison judge the new function
 [files]
 synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
+
+# Release 1.1's final database is the start. Every start cell keeps its place,
+# the clock tree, pins and outline are unchanged. The ECO removes the old cone
+# cells that lost every load (listed in prach_counters.removed.toml, written by
+# the plan) and the fill cells where new cells now stand.
+[frozen]
+start = "$start/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "fill cells carry no function and give way to the ECO's new cells; the removed logic cells belong to the old counter cones, which the new cones replace"
+
+# The committed list of removed cells equals the one that the plan writes
+[[rebuilt]]
+committed = "signoff/prach_counters.removed.toml"
+built = "build/eco/counters/plan/removed.toml"
