@@ -174,6 +174,183 @@ cycle 267, as the first root's summary falls due with entries still held.
 SBY then stops with an error instead of a failure, because its conversion of
 that counterexample breaks, and ``run.sh`` exits 1 all the same.
 
+Counters of release 1.2
+-----------------------
+
+In release 1.2 the 17 event counters stop at 0xFFFF and a write clears them.
+The testbench, model and case changes of 1.2 are a patch on the 1.1 sources
+(``eco/counters/bench.patch``), so ``make bench`` still runs the 1.1 bench on
+the 1.1 RTL. ``make eco-source`` applies this patch and the RTL patch to a
+copy in ``build/eco/counters/``, and the patched bench reads its cases from
+that copy. ``signoff run signoff/prach_counters.toml`` runs the same twelve
+runs on the patched RTL.
+
+The patched model counts up to 0xFFFF and clears a counter on a write. The
+case files get four new kinds of line. In ``rx.txt``, ``R`` reads a register
+with rx traffic stopped and compares it with the model's value, ``C`` clears
+a counter while the beats after it keep coming, ``RESET`` applies one
+domain's reset at its minimum length, and ``REPEAT`` sends one beat many
+times. In ``expect.txt``, ``REPEAT`` stands for the occasion above it again
+with the next sequence numbers, which keeps the 66,722 reports of the no_roots
+case to 4,328 lines.
+
+Most of the new checks run in the no_roots case, after its own traffic and a
+read of all 17 counters. There a stream with 64 roots, 64 windows of three
+bins (N_CS = 2) and a zero threshold gets 16 occasions, and a second stream
+with 2 roots gets one, so 1,026 roots send 64 detections each. A root can
+send no more than 64 detections, so this is the shortest way to 0xFFFF in the
+core, and at 128 cycles per root it takes 119 us. 65,600 one-beat frames with
+EtherType 0x0800 run among these occasions and so cost no extra time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Check
+     - Run
+     - How
+   * - clk_rx counter held at 0xFFFF
+     - ``test=no_roots``
+     - Frames (0x120) and not eCPRI (0x121) read 0xFFFF, 101 and 65 frames
+       after they reached it.
+   * - clk_core counter held at 0xFFFF
+     - ``test=no_roots``
+     - Detections sent (0x284) reads 0xFFFF, 149 detections after it reached
+       it.
+   * - Clear of a saturated counter
+     - ``test=no_roots``
+     - 0x120 is cleared and then counts 200 frames from 0. 0x284 is cleared
+       after the last root, and 0x121 amid frames (see below).
+   * - Neighbours unchanged
+     - ``test=no_roots``
+     - 0x281 (11 occasions without roots) is cleared while the 64-root stream
+       runs, and 0x280, 0x282 and 0x284 are exact after its last root. 0x121
+       stays at 0xFFFF beside the clear of 0x120, and 0x120 counts all 300
+       frames across the clear of 0x121.
+   * - Clear as an event arrives
+     - ``test=no_roots``
+     - 0x121 is cleared while a one-beat frame arrives in every clk_rx cycle.
+   * - Clear as the first access after a reset
+     - ``test=no_roots``
+     - A clear of 0x124 is raised inside ``rst_rx_n`` and one of 0x282 inside
+       ``rst_core_n``, so each domain performs it in its first cycle after
+       the reset. The clear of the saturated 0x120 is raised in the first
+       clk_cfg cycle after ``rst_cfg_n``. After ``rst_rx_n``, 40 frames count
+       from 0.
+   * - Each counter clears alone
+     - ``test=overflow``, ``test=backpressure``, ``test=rst_rx``,
+       ``test=rst_cfg``
+     - At the end of the run (in overflow after each case) every counter that
+       holds a count still reads that count just before its own clear, and 0
+       after it. The four runs clear all ten rx counters and 0x280 and 0x282
+       to 0x286 while they hold counts. 0x281 is cleared in no_roots.
+   * - Counter write accepted
+     - every clear
+     - ``cfg_err`` at 0 and ``cfg_rdata`` at 0, with random write data.
+   * - Writes to ``ID`` and ``STATUS`` refused
+     - every run
+     - ``cfg_err`` at 1 and ``cfg_rdata`` at 0, and both read back unchanged.
+
+The ports do not show the cycle in which a clear takes effect. A design that
+keeps an event of the clearing cycle looks the same at the ports as one that
+clears a cycle later and drops that event, so no port check can tell the rule
+of the interface description from that fault. The bench clears 0x121 while a
+frame arrives in every cycle, so that the clear always meets an event, and
+the model takes the clear to land within 64 clk_rx cycles of its ``C`` line.
+For the 300 frames after the line it then accepts 236 to 300. This catches a
+clear that traffic holds off (the counter would stay at 0xFFFF) and a clear
+that hits the neighbour, but not a lost event in the clearing cycle. A
+mutant that drops that event would survive, and the present draw has none.
+
+These figures come from ``signoff run signoff/prach_counters.toml --only
+lock,design,bench,coverage,mutants`` on commit 52edba9. ``make bench`` on the
+same commit, the 1.1 bench on the 1.1 RTL, still passes with the figures of
+the section above (18 of 18 items, lines 98.4% and branches 95.5%, 28 of 30
+and 17 of 20 mutants caught).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - bench
+     - 18 of 18 items, 12 runs in 9.9 s of simulation, 128 clk_core cycles
+       per root
+   * - coverage
+     - lines 98.4% (1,342 of 1,364), branches 95.5% (594 of 622), bar 90%.
+       Both clear branches are reached, which the 1.1 bench does not do.
+   * - mutants
+     - 28 of 30 over all modules (93.3%, bar 85%) and 17 of 20 in control
+       logic (85.0%, bar 70%) caught, with 2 more proved equivalent. The
+       survivors are the five of release 1.1 above.
+
+In the first draw mutant 0, a stuck clear of one core counter, survived,
+because only two core counters had been cleared while they held a count.
+The clears of every counter at the ends of four runs were added for it, and
+the backpressure run now catches it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - Simulated time, 1.1 (us)
+     - Simulated time, 1.2 (us)
+   * - ``test=workload``
+     - 46
+     - 46
+   * - ``test=interleaved``
+     - 25
+     - 25
+   * - ``test=single_root``
+     - 19
+     - 19
+   * - ``test=no_roots``
+     - 18
+     - 146
+   * - ``test=backpressure``
+     - 25
+     - 29
+   * - ``test=ncs``
+     - 63
+     - 63
+   * - ``test=overflow``
+     - 37
+     - 45
+   * - ``test=rst_rx``
+     - 480
+     - 485
+   * - ``test=rst_cfg``
+     - 451
+     - 454
+   * - ``test=rst_core``
+     - 56
+     - 57
+   * - ``test=rst_all``
+     - 37
+     - 37
+   * - ``test=occ``
+     - 17
+     - 17
+
+The 1.2 bench was also built on the unpatched 1.1 RTL, and 5 of its 18 items
+fail there: the no_roots, overflow, backpressure, rst_rx and rst_cfg runs.
+Every counter write is refused with ``cfg_err``, 0x120 reads 0x0064, 0x121
+0x0040 and 0x284 0x0094 where the model gives 0xFFFF, and no counter clears.
+The other seven runs pass, since the refused writes to ``ID`` and ``STATUS``
+are the same in both releases. The checks that the 1.1 RTL cannot break were
+seen to fail on broken copies of the bench: the check on clears raised inside
+a reset when the bench waited for the reset to end, and the check on writes
+to ``ID`` and ``STATUS`` when it wrote ``SCRATCH`` in place of ``STATUS``. The
+model's self-check (``python3 model/check_model.py`` in the copy) failed on
+an ``R`` line whose value was changed by one.
+
+The gate-level simulation of the 1.2 runs was not run, since no netlist of the
+ECO was built for it. At about 0.55 us of simulated time per second on
+a netlist, the no_roots run needs about 4.5 minutes per start, and rst_rx
+stays the longest run at about 15 minutes.
+
 Own checks
 ----------
 
