@@ -229,6 +229,21 @@ foreach net [$block getNets] {
 }
 utl::info FLW 940 "$neighbours routed nets cross a new cell on M1 or M2"
 
+# Every scan enable net is routed anew too. Each try that kept them stopped in
+# the router's second iteration on a scan flop's SE pin (DRT-1231), of an SE
+# net that the router had ripped up near the new wires: an SE pin's access
+# points lie under its own net's wire, so the incremental pin access finds
+# none for a net that is still routed, and a net with no wire gets them.
+set enables 0
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm SE] getNet]
+  if {$net eq "NULL" || [dict exists $reroute [$net getName]]} continue
+  dict set reroute [$net getName] $net
+  incr enables
+}
+utl::info FLW 941 "$enables scan enable nets"
+
 foreach net [dict values $reroute] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
