@@ -370,5 +370,10 @@ eco-floorplan-final: eco-finish
 
 eco-own-checks: $(ECO_OWN_CHECKS)
 
-.PHONY: eco-bench eco-source eco-synth eco-generic eco-generic-run eco-plan eco-route eco-finish eco-counters \
+# README picture of release 1.2's database, the ECO's cells in magenta
+picture-counters: eco-finish
+	PLACED_ODB=$(ECO_FINAL) PLACEMENT_TXT=$(ECO_BUILD)/placement_final.txt openroad -no_splash -exit scripts/dump_placement.tcl
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(ECO_BUILD)/placement_final.txt doc/images/final_counters.png
+
+.PHONY: picture-counters eco-bench eco-source eco-synth eco-generic eco-generic-run eco-plan eco-route eco-finish eco-counters \
   eco-signoff-run eco-own-checks $(ECO_OWN_CHECKS)

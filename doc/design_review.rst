@@ -339,3 +339,63 @@ plan. These are the faults shown, with the fix now in the plan.
      - The check fails on a macro clock pin over 350 ps.
      - ``scripts/check_clocks.tcl``, seen to fail on a trial tree-step
        database whose macro clock pins reached 394 ps in shift.
+
+Review of release 1.1
+---------------------
+
+Release 1.1 was read again from its committed files, with one rebuild from
+a clean checkout that gave SIGNOFF PASS and the README's figures. These
+findings are fixed for release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The OCC target is no phase shorter than half a functional period at a
+       mode change, but ``make occ-sim`` judged each phase against the clean
+       pulse at the same output, whose low phase at SS is 442.45 ps against
+       452.1 ps. No run showed the target as written.
+     - medium
+     - The same bench runs on the final netlist without delays and holds
+       every phase to half the period, beside the SDF runs. The duty-cycle
+       distortion at the OCC outputs and the sinks is given in the
+       integration notes.
+     - ``make occ-sim`` (zero-delay pass), seen to fail on two broken cuts.
+   * - F2
+     - The hand-over lists timing and IR reports, and no committed file
+       showed a worst path of the signed-off run.
+     - medium
+     - ``make report-excerpts`` writes the worst setup and hold path of each
+       mode at its worst corner and the worst IR instances per rail from the
+       sign-off reports into the integration notes.
+     - ``scripts/report_excerpts.py``, seen to fail on six broken copies of
+       the reports.
+   * - F3
+     - ``make clocks-final`` read hold in shift at FF as -0.5 ps where
+       sign-off reads +0.4 ps, because it loaded both corners in one session.
+     - low
+     - One corner a session, and the script refuses more than one.
+     - ``make clocks-final`` on run 17's database (+0.4 ps).
+   * - F4
+     - The tree step's hold buffers fell from 1,294 (run 12) to 307 (run 15)
+       with no cause named.
+     - low
+     - Traced in the run record of run 15: the 307 counts only the repair's
+       second pass, the tree step added 1,388, and the real fall is at
+       global routing, from run 12's stale Gray pointer bound.
+     - Run record of runs 15 to 17, section on hold buffers.
+   * - F5
+     - The ECO stage routed every signal net again when it repaired, and its
+       incremental route stopped with DRT-1231 on untouched pins (runs 10
+       and 16).
+     - medium
+     - The functional ECO of release 1.2 routes only the nets whose pins
+       changed, the nets that cross a new cell and the scan enable nets,
+       whose pins lost their access points when the router ripped them up.
+     - The ECO's run record (runs 18 and 19).

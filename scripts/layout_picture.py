@@ -1,4 +1,5 @@
-"""Draw the placement of prach as a PNG, flops coloured by unit.
+"""Draw the placement of prach as a PNG, flops coloured by unit and the
+cells of a functional ECO (named eco_*) in magenta.
 
 The input is the text that scripts/dump_placement.tcl writes. Run with the
 KLayout Python module:
@@ -26,6 +27,7 @@ layer_die = layout.layer(1, 0)
 layer_cell = layout.layer(2, 0)
 layer_macro = layout.layer(3, 0)
 layer_other_flop = layout.layer(4, 0)
+layer_eco = layout.layer(5, 0)
 unit_layers = {name: layout.layer(10 + index, 0) for index, (name, _) in enumerate(units)}
 
 with open(placement_path) as placement:
@@ -42,6 +44,8 @@ with open(placement_path) as placement:
         elif kind == "flop":
             unit = name.split(".")[0]
             top.shapes(unit_layers.get(unit, layer_other_flop)).insert(box)
+        elif kind == "cell" and name.startswith("eco_"):
+            top.shapes(layer_eco).insert(box)
         elif kind == "cell":
             top.shapes(layer_cell).insert(box)
 
@@ -69,6 +73,7 @@ add_layer(layer_other_flop, 0x999999)
 for name, color in units:
     add_layer(unit_layers[name], color)
 add_layer(layer_macro, 0x404040, 0x000000)
+add_layer(layer_eco, 0xe7298a)
 
 view.max_hier()
 view.zoom_fit()
