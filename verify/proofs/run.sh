@@ -1,5 +1,5 @@
 #!/bin/sh
-# Formal checks of the surviving mutants
+# Formal checks of the surviving mutants and of the release 1.2 counters
 set -eu
 
 repo=$(cd "$(dirname "$0")/../.." && pwd)
@@ -57,5 +57,18 @@ prove detector_pending \
   "$repo/rtl/prach_detector_pending.sv" \
   "$repo/rtl/prach_detector.sv" \
   "$proofs/detector_pending.sv"
+
+# Counters of release 1.2, run only when named. COUNTER_RTL lists the two
+# register blocks, by default the patched copy that make eco-source writes.
+if [ "$only" = counters ]; then
+  counter_rtl=""
+  for file in ${COUNTER_RTL:-build/eco/counters/rtl/prach_rx_regs.sv build/eco/counters/rtl/prach_core_regs.sv}; do
+    case $file in
+      /*) counter_rtl="$counter_rtl $file" ;;
+      *) counter_rtl="$counter_rtl $repo/$file" ;;
+    esac
+  done
+  prove counters $counter_rtl "$proofs/counters.sv"
+fi
 
 exit $status
