@@ -259,8 +259,10 @@ frame arrives in every cycle, so that the clear always meets an event, and
 the model takes the clear to land within 64 clk_rx cycles of its ``C`` line.
 For the 300 frames after the line it then accepts 236 to 300. This catches a
 clear that traffic holds off (the counter would stay at 0xFFFF) and a clear
-that hits the neighbour, but not a lost event in the clearing cycle. A
-mutant that drops that event would survive, and the present draw has none.
+that hits the neighbour. The event in the clearing cycle is covered by a
+proof on the RTL of the two register blocks instead (see below), not at the
+ports. A mutant that drops that event would still pass the bench, but not
+the proof.
 
 These figures come from ``signoff run signoff/prach_counters.toml --only
 lock,design,bench,coverage,mutants`` on commit 52edba9. ``make bench`` on the
@@ -351,6 +353,88 @@ ECO was built for it. At about 0.55 us of simulated time per second on
 a netlist, the no_roots run needs about 4.5 minutes per start, and rst_rx
 stays the longest run at about 15 minutes.
 
+Proof of the counter rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We prove the counter rules of the interface description (section Registers
+and the table of section When requests meet) with SBY on the RTL of
+``prach_rx_regs`` and ``prach_core_regs``. The checker
+(``verify/proofs/counters.sv``) places both blocks on one clock and leaves
+every input free, the write data and the event pulses included. Both resets
+are low in the first cycle and free after it, which covers every reset
+length and the test-mode bypass of the synchronizers. The checker reads each
+counter inside its block and compares it with its value one cycle earlier.
+After every cycle out of reset it asserts the following for each of the 17
+counters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Previous cycle
+     - Counter now
+   * - Write to the counter's address and its event
+     - 1
+   * - Write to the counter's address, no event
+     - 0
+   * - Event, no write to its address
+     - one more, or 0xFFFF if it was 0xFFFF
+   * - Neither, including a write to another counter
+     - unchanged
+
+A counter write must also end with ``err`` and ``rdata`` at 0 in either
+block, and a write of ``STATUS`` with ``err`` at 1. The event of 0x286 is a
+refused ``PHASE`` write, which needs the same access port as the clear, so
+for that counter the first row never applies.
+
+``verify/proofs/run.sh counters`` runs the proof on the patched copy that
+``make eco-source`` writes, or on the two files that ``COUNTER_RTL`` lists
+(paths from the top of the checkout). It is not part of ``make proofs``.
+Like the other proofs it fails on any result but a pass. abc pdr proves
+every assertion unbounded in 25 s on one thread.
+
+The proof was seen to fail on release 1.1 and on two copies of the patched
+RTL in which a clear that meets an event leaves the counter at 0 (the clear
+assigns ``16'd0`` in place of the event bit), one copy per block, made with
+``verify/proofs/mutate.py``. pdr reports the first failing assertion only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 10 48
+
+   * - RTL
+     - Result
+     - Time
+     - Counterexample
+   * - Release 1.2 (patched copy)
+     - PASS
+     - 25 s
+     - none
+   * - Release 1.1
+     - FAIL
+     - 5 s
+     - 0x125 counts in the first cycle after reset and is cleared as it
+       counts again. It reads 2 where 1 is due, and ``err`` is 1.
+   * - 1.2, clk_rx block clears to 0
+     - FAIL
+     - 7 s
+     - 0x120 is cleared as a frame arrives in the first cycle after reset
+       and reads 0.
+   * - 1.2, clk_core block clears to 0
+     - FAIL
+     - 8 s
+     - 0x280 is cleared as an occasion is taken and reads 0.
+
+The saturation rule is not seen to fail this way, because a counter needs
+65,535 events from reset to reach 0xFFFF. pdr was still at frame 59 after
+5 minutes on a clk_rx copy that wraps, and that run was stopped. With the
+reset assumption of the first cycle taken out of a copy of the checker,
+every state is a start state. That copy passes on the patched RTL in 19 s
+and fails on the wrapping copy in 3 s, at step 1 on the 0xFFFF row.
+
+The proof covers the two register blocks alone. Whether each event pulse and
+each register access reaches its block is left to the bench, as before.
+
 Own checks
 ----------
 
@@ -393,6 +477,9 @@ Own checks
    * - ``verify/proofs/run.sh`` (``make proofs``, part of ``make signoff``)
      - SBY checks of the surviving mutants, described in the section above
        (about 13 minutes on one thread).
+   * - ``verify/proofs/run.sh counters``
+     - SBY proof of the counter rules of release 1.2 on the patched register
+       blocks, described in section Counters of release 1.2 (25 s).
    * - ``scripts/check_clocks.tcl`` (``make check-clocks`` after the tree,
        ``make clocks-final`` on the routed design)
      - Per mode and corner, one corner a session: insertion from the clock
