@@ -342,7 +342,7 @@ eco-finish: eco-route
 eco-counters: eco-finish
 
 # Sign-off of release 1.2 and the project's own checks on its database
-ECO_OWN_CHECKS = eco-scan-final eco-occ-sim eco-xcheck eco-clocks-final eco-cells-final eco-floorplan-final
+ECO_OWN_CHECKS = eco-scan-final eco-occ-sim eco-xcheck eco-proofs eco-clocks-final eco-cells-final eco-floorplan-final
 
 eco-signoff-run: eco-finish
 	status=0; signoff run signoff/prach_counters.toml $(SIGNOFF_ARGS) || status=1; \
@@ -357,6 +357,10 @@ eco-occ-sim: eco-finish
 
 eco-xcheck: eco-source
 	FILE_LIST=$(ECO_DIR)/rtl/files.f BUILD_DIR=$(CURDIR)/build/verify/xcheck_counters verify/xcheck/run.sh
+
+# Counter rules of release 1.2 on the patched register blocks
+eco-proofs: eco-source
+	verify/proofs/run.sh counters
 
 eco-clocks-final: eco-finish
 	$(MAKE) --no-print-directory clocks-final CLOCKS_RESULTS=$(ECO_RESULTS) CLOCKS_REPORT=$(ECO_BUILD)/reports/clocks_final.txt

@@ -69,14 +69,18 @@ source $::env(ECO_PLAN)
 global_connect
 utl::info FLW 934 "[llength $new_cells] cells added by the plan"
 
-# First positions: each new cell at the centre of the placed cells on its
-# nets, from the registers back up the cone, then once more down it
-proc centre {inst} {
+# First positions: each new cell at the centre of the placed loads of its
+# output, from the registers back up the cone, so that a cone stays beside
+# the registers that it feeds. A cone's inputs come from units far apart (the
+# ingress in the north, the register port in the south-east), and the centre
+# of all its pins can lie in the middle of the die.
+proc load_centre {inst} {
   set xs {}
   set ys {}
   foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {$net eq "NULL"} continue
     foreach other [$net getITerms] {
       set cell [$other getInst]
       if {$cell eq $inst || ![$cell isPlaced]} continue
@@ -88,16 +92,11 @@ proc centre {inst} {
   if {![llength $xs]} { return {} }
   return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
-foreach order [list [lreverse $new_cells] $new_cells] {
-  foreach inst $order {
-    set location [centre $inst]
-    if {![llength $location]} continue
-    $inst setLocation {*}$location
-    $inst setPlacementStatus PLACED
-  }
-}
-foreach inst $new_cells {
-  if {![$inst isPlaced]} { utl::error FLW 935 "no position for [$inst getName]" }
+foreach inst [lreverse $new_cells] {
+  set location [load_centre $inst]
+  if {![llength $location]} { utl::error FLW 935 "no placed load for [$inst getName]" }
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
 }
 
 # Only the new cells move in legalization
@@ -144,6 +143,16 @@ foreach item $fill {
 }
 utl::info FLW 936 "[expr {[llength $fill] - $restored}] fill cells gave way to new cells"
 
+# Where the new cells stand, in bands of 20 um from the south edge
+set bands {}
+foreach inst $new_cells {
+  dict incr bands [expr {[lindex [$inst getLocation] 1] / (20 * $dbu) * 20}]
+}
+foreach band [lsort -integer [dict keys $bands]] {
+  utl::info FLW 942 "new cells at y = $band to [expr {$band + 20}] um: [dict get $bands $band]"
+}
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+
 # Nets whose pins changed lose their wires and are routed again. So do the
 # nets of pins that had no access point in an earlier try (DRT-1231): the
 # router then finds the pin clear of its own old wire.
@@ -165,11 +174,10 @@ if {[env_var_exists_and_non_empty ECO_ACCESS_PINS] && [file exists $::env(ECO_AC
   }
   close $handle
 }
-# Routed nets whose M1 or M2 wires cross a new cell are routed anew as well.
-# The router would otherwise rip them up itself to reach the new pins, and
-# in an incremental route a net that was routed when pin access was computed
-# has no access points at its other pins: the first tries stopped so with
-# DRT-1231 on the scan enable pins of untouched flops (runs 16 and 18).
+# Routed nets whose M1 or M2 wires cross a new cell are routed anew as well,
+# since the router would rip them up to reach the new pins. A net that the
+# router rips up in an incremental route can stop it with DRT-1231 at a pin
+# of an untouched cell, where a net routed anew gets its access points.
 set margin [expr {$dbu / 10}]
 set tile [expr {2 * $dbu}]
 set grid {}
@@ -229,20 +237,6 @@ foreach net [$block getNets] {
 }
 utl::info FLW 940 "$neighbours routed nets cross a new cell on M1 or M2"
 
-# Every scan enable net is routed anew too. Each try that kept them stopped in
-# the router's second iteration on a scan flop's SE pin (DRT-1231), of an SE
-# net that the router had ripped up near the new wires: an SE pin's access
-# points lie under its own net's wire, so the incremental pin access finds
-# none for a net that is still routed, and a net with no wire gets them.
-set enables 0
-foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm SE] getNet]
-  if {$net eq "NULL" || [dict exists $reroute [$net getName]]} continue
-  dict set reroute [$net getName] $net
-  incr enables
-}
-utl::info FLW 941 "$enables scan enable nets"
 
 foreach net [dict values $reroute] {
   set wire [$net getWire]
