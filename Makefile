@@ -322,13 +322,14 @@ eco-plan: eco-generic
 
 # The edits, placement and routing on the start database. A try that stops
 # on a pin without access (DRT-1231) is made again with that pin's net also
-# routed anew, three times at most.
+# routed anew, six tries at most. eco/counters/access_pins.txt lists the pins
+# that stopped earlier runs.
 ECO_FINAL = $(ECO_RESULTS)/6_final.odb
 ECO_EXTRA = $(ECO_DIR)/plan/access_nets.txt
 
 eco-route: eco-plan
-	$(ECO_STAGE) route --inputs $(ECO_PLAN) $(ECO_START)/6_final.odb flow/eco_functional.tcl flow/eco_route.sh \
-	  --outputs $(ECO_RESULTS)/6_1_fill.odb -- env ECO_ORFS='$(ECO_ORFS)' sh flow/eco_route.sh $(ECO_START) $(ECO_RESULTS) $(ECO_PLAN) $(ECO_EXTRA)
+	$(ECO_STAGE) route --inputs $(ECO_PLAN) $(ECO_START)/6_final.odb flow/eco_functional.tcl flow/eco_route.sh eco/counters/access_pins.txt \
+	  --outputs $(ECO_RESULTS)/6_1_fill.odb -- env ECO_ORFS='$(ECO_ORFS)' sh flow/eco_route.sh $(ECO_START) $(ECO_RESULTS) $(ECO_PLAN) $(ECO_EXTRA) eco/counters/access_pins.txt
 
 # Final report, netlist, SPEF and GDS of the ECO's database
 ECO_FINAL = $(ECO_RESULTS)/6_final.odb

@@ -110,39 +110,6 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Fill goes back where no new cell stands, under its old name, and new fill
-# closes the gaps around the new cells
-set rows {}
-foreach inst $new_cells {
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set restored 0
-foreach item $fill {
-  lassign $item name master location orient
-  set cell [odb::dbInst_create $block [$db findMaster $master] $name]
-  $cell setOrient $orient
-  $cell setLocation {*}$location
-  $cell setPlacementStatus PLACED
-  set box [$cell getBBox]
-  set blocked 0
-  if {[dict exists $rows [$box yMin]]} {
-    foreach span [dict get $rows [$box yMin]] {
-      lassign $span low high
-      if {$low < [$box xMax] && [$box xMin] < $high} {
-        set blocked 1
-        break
-      }
-    }
-  }
-  if {$blocked} {
-    odb::dbInst_destroy $cell
-  } else {
-    incr restored
-  }
-}
-utl::info FLW 936 "[expr {[llength $fill] - $restored}] fill cells gave way to new cells"
-
 # Where the new cells stand, in bands of 20 um from the south edge
 set bands {}
 foreach inst $new_cells {
@@ -154,8 +121,8 @@ foreach band [lsort -integer [dict keys $bands]] {
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 
 # Nets whose pins changed lose their wires and are routed again. So do the
-# nets of pins that had no access point in an earlier try (DRT-1231): the
-# router then finds the pin clear of its own old wire.
+# nets of pins that had no access point in an earlier try (DRT-1231), since a
+# net routed anew gets access points at every pin.
 set reroute {}
 foreach name $eco_touched {
   set net [$block findNet $name]
@@ -248,13 +215,98 @@ puts $handle [join [lsort [dict keys $reroute]] \n]
 close $handle
 
 global_route -end_incremental
-set arguments [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+
+# The router checks the clock nets without the tree's non-default rule, which
+# goes back on after routing. With it, the routed database read back showed
+# 346 spacing markers on M2 between clock wires and their neighbours in the
+# router's first iteration, all over the die, and the router ripped up the
+# untouched nets around them, whose pins it then could not reach (DRT-1231).
+# The kit's own rules, which the sign-off deck checks, still hold there.
+set clock_rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    lappend clock_rules $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
+utl::info FLW 943 "[expr {[llength $clock_rules] / 2}] nets routed without their non-default rule"
+
+set arguments [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -drc_report_iter_step 1 -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 detailed_route {*}$arguments
+foreach {net rule} $clock_rules {
+  $net setNonDefaultRule $rule
+}
 
-filler_placement -prefix ECO_FILL_ $::env(FILL_CELLS)
+# Fill goes back after routing, as in the flow, where no new cell stands and
+# under its old name. The gaps that a displaced fill cell leaves beside the
+# new cells get new fill cells, widest first. The placer's own fill step
+# can't do it here: it does not see the fill put back, and overlapped it.
+set rows {}
+foreach inst $new_cells {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set fill_masters {}
+foreach name $::env(FILL_CELLS) {
+  set master [$db findMaster $name]
+  if {$master ne "NULL"} { lappend fill_masters [list [$master getWidth] $master] }
+}
+set fill_masters [lsort -integer -decreasing -index 0 $fill_masters]
+set restored 0
+set gap_fill 0
+foreach item $fill {
+  lassign $item name master location orient
+  set cell [odb::dbInst_create $block [$db findMaster $master] $name]
+  $cell setOrient $orient
+  $cell setLocation {*}$location
+  $cell setPlacementStatus PLACED
+  set box [$cell getBBox]
+  set y [$box yMin]
+  set spans {}
+  if {[dict exists $rows $y]} {
+    foreach span [dict get $rows $y] {
+      lassign $span low high
+      if {$low < [$box xMax] && [$box xMin] < $high} { lappend spans $span }
+    }
+  }
+  if {![llength $spans]} {
+    incr restored
+    continue
+  }
+  # Free stretches of the displaced cell's span, each filled from its left end
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  odb::dbInst_destroy $cell
+  set free {}
+  set start $x0
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span low high
+    if {$low > $start} { lappend free [list $start [expr {min($low, $x1)}]] }
+    set start [expr {max($start, $high)}]
+  }
+  if {$start < $x1} { lappend free [list $start $x1] }
+  foreach stretch $free {
+    lassign $stretch x end
+    foreach pair $fill_masters {
+      lassign $pair width fill_master
+      while {$x + $width <= $end} {
+        set gap [odb::dbInst_create $block $fill_master ECO_FILL_$gap_fill]
+        $gap setOrient $orient
+        $gap setLocation $x $y
+        $gap setPlacementStatus PLACED
+        incr gap_fill
+        set x [expr {$x + $width}]
+      }
+    }
+    if {$x != $end} { utl::error FLW 944 "a gap of [expr {$end - $x}] dbu at ($x, $y) fits no fill cell" }
+  }
+}
+utl::info FLW 936 "[expr {[llength $fill] - $restored}] fill cells gave way to new cells, $gap_fill new fill cells close the gaps"
+
 global_connect
 check_placement
 

@@ -1,16 +1,18 @@
 #!/bin/sh
 # Runs the ECO's routing session, and again with the nets of pins that lost
-# their access points (DRT-1231) routed anew too
+# their access points (DRT-1231) routed anew too. The pins found so in earlier
+# runs are known from the start.
 set -u
 start=$1
 results=$2
 plan=$3
 extra=$4
+known=$5
 
 mkdir -p "$results"
-: > "$extra"
+cp "$known" "$extra"
 cp "$start/5_route.sdc" "$start/6_1_fill.sdc" "$results/"
-for try in 1 2 3 4; do
+for try in 1 2 3 4 5 6; do
   log=$results/eco_route_try$try.log
   rm -f "$results/6_1_fill.odb"
   eval "$ECO_ORFS" NUM_CORES=12 run RUN_SCRIPT=flow/eco_functional.tcl RUN_LOG_NAME_STEM=eco_functional_$try \
@@ -35,5 +37,5 @@ for try in 1 2 3 4; do
   echo "$pins" >> "$extra"
   rm -f "$results/6_1_fill.odb"
 done
-echo "ECO route: DRT-1231 after four tries"
+echo "ECO route: DRT-1231 after six tries"
 exit 1
