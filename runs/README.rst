@@ -205,6 +205,40 @@ Liberty and is an estimate throughout.
      - 0 router markers; deck: no judged item fails
      - 98,330 cells, 56.3% of the core (databases identical to run 15's)
 
+   * - 18
+     - 4a6dce4 with the counter patch (release 1.2), ECO on run 17's final
+       database
+     - ECO route, four tries, each stopped in the router's second
+       iteration (DRT-1231)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - 2,328 to 11,515 markers in iteration 0, 610 to 1,314 in iteration 1
+     - 1,188 cells planned, 784 removed
+   * - 19
+     - as run 18, new cells beside the counters
+     - ECO route, four tries, stopped as run 18; 346 of iteration 1's 538
+       markers at clock wires under their non-default rule
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - 3,682 in iteration 0, 538 in iteration 1
+     - as run 18
+   * - 20
+     - 4a6dce4, flow ba1a364, from an empty build in a clean clone
+     - release 1.1's stages through the hand-off views
+     - as run 17
+     - as run 17
+     - as run 17
+     - as run 17
+     - 0
+     - 0 router markers
+     - databases and final netlist identical to run 17's
+
 Records
 -------
 
@@ -237,3 +271,7 @@ Records
   with nothing to repair, the sign-off (run 15), and a second ECO round on
   run 14's database with what it showed about the ECO's repair (run 16),
   and release 1.1 from an empty build to SIGNOFF PASS (run 17).
+* ``11-eco-counters.rst``: release 1.2's counter ECO on release 1.1's final
+  database, the plan of its changed cones, the router's stops on pins
+  without access points and their cause, and the ECO's sign-off (runs 18
+  to 21), with release 1.1 rebuilt once more from an empty build (run 20).

@@ -31,3 +31,16 @@ reason = "fill cells carry no function and give way to the ECO's new cells; the 
 [[rebuilt]]
 committed = "signoff/prach_counters.removed.toml"
 built = "build/eco/counters/plan/removed.toml"
+
+# The ECO's own targets, from the plan of the patched synthesis (the run
+# record of release 1.2 derives them): the 1,188 cells of the changed cones
+# with at most two fill cells each for the gaps beside them, and the 1,628
+# nets whose pins change with as many again for the routed nets that cross a
+# new cell and for the router's own repairs
+[[goal]]
+figure = "cells_added"
+max = 3564
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3256
