@@ -20,12 +20,12 @@ gds = "$results/6_final.gds"
 
 # Release 1.1's final database is the start. Every start cell keeps its place,
 # the clock tree, pins and outline are unchanged. The ECO removes the old cone
-# cells that lost every load (listed in prach_counters.removed.toml, written by
-# the plan) and the fill cells where new cells now stand.
+# cells that lost every load, listed in prach_counters.removed.toml as the
+# plan writes it. Fill is not counted as a start cell.
 [frozen]
 start = "$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "fill cells carry no function and give way to the ECO's new cells; the removed logic cells belong to the old counter cones, which the new cones replace"
+reason = "the removed cells belong to the old counter cones, which the new cones replace, and have no load left"
 
 # The committed list of removed cells equals the one that the plan writes
 [[rebuilt]]
