@@ -315,10 +315,12 @@ ECO_SUMMARY = $(ECO_DIR)/plan/summary.json
 eco-plan: eco-generic
 	test -f $(ECO_START)/6_final.odb || { echo "no start database $(ECO_START)/6_final.odb: run make finish"; exit 1; }
 	$(ECO_STAGE) plan --inputs $(ECO_GENERIC)/old_generic.json $(ECO_GENERIC)/new_generic.json $(ECO_RESULTS)/1_2_yosys.v \
-	  $(ECO_START)/6_final.v flow/eco_cones.py --outputs $(ECO_PLAN) $(ECO_SUMMARY) $(ECO_DIR)/plan/removed.toml -- \
+	  $(ECO_START)/6_final.v $(ECO_START)/1_2_yosys.v flow/eco_cones.py \
+	  --outputs $(ECO_PLAN) $(ECO_SUMMARY) $(ECO_DIR)/plan/removed.toml $(ECO_DIR)/plan/prach_patched.v -- \
 	  python3 flow/eco_cones.py --old-generic $(ECO_GENERIC)/old_generic.json --new-generic $(ECO_GENERIC)/new_generic.json \
 	    --new $(ECO_RESULTS)/1_2_yosys.v --final $(ECO_START)/6_final.v --prefix eco_counters \
-	    --tcl $(ECO_PLAN) --summary $(ECO_SUMMARY) --frozen $(ECO_DIR)/plan/removed.toml
+	    --tcl $(ECO_PLAN) --summary $(ECO_SUMMARY) --frozen $(ECO_DIR)/plan/removed.toml \
+	    --old-synth $(ECO_START)/1_2_yosys.v --patched $(ECO_DIR)/plan/prach_patched.v
 
 # The edits, placement and routing on the start database. A try that stops
 # on a pin without access (DRT-1231) is made again with that pin's net also

@@ -56,7 +56,10 @@ proc eco_connect {inst pin net} {
   $iterm connect [find_net $net]
 }
 proc eco_remove {name} {
-  odb::dbInst_destroy [find_inst $name]
+  set inst [find_inst $name]
+  set box [$inst getBBox]
+  lappend ::vacated [list [$box xMin] [$box xMax] [$box yMin] [$inst getOrient]]
+  odb::dbInst_destroy $inst
 }
 proc eco_remove_net {name} {
   set net [$::block findNet $name]
@@ -65,6 +68,7 @@ proc eco_remove_net {name} {
   }
 }
 set new_cells {}
+set vacated {}
 source $::env(ECO_PLAN)
 global_connect
 utl::info FLW 934 "[llength $new_cells] cells added by the plan"
@@ -99,6 +103,42 @@ foreach inst [lreverse $new_cells] {
   $inst setPlacementStatus PLACED
 }
 
+# A buffer at the driver of every start net that a new cone reads
+# The new cones stand beside the counters, while their inputs come from far
+# away. In run 21, where the new cells hung straight on the start nets, 31
+# pins slewed at up to 393 ps at SS against 320, the register address bits
+# among them, and the register read path from u_regport.hold_addr missed
+# setup by 83 ps under the new loads. Each such net now gains one BUFx4 input
+# beside its driver, and the BUFx4 drives the new loads.
+set inputs 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [string match eco_counters_* [$net getName]]} continue
+  set loads {}
+  set driver {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {![dict exists $start_status [$inst getName]]} {
+      lappend loads [$iterm getName]
+    }
+  }
+  if {![llength $loads]} continue
+  if {$driver eq ""} { utl::error FLW 946 "net [$net getName] read by new cells has no driver" }
+  lassign [$driver getLocation] x y
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_counters_input_$inputs -net_name eco_counters_input_net_$inputs
+  incr inputs
+}
+utl::info FLW 946 "$inputs start nets read by the new cones, each through a buffer at its driver"
+
+# The cells that the ECO adds: the plan's and the input buffers
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_status [$inst getName]]} { lappend new_cells $inst }
+}
+utl::info FLW 945 "[llength $new_cells] cells added with the input buffers"
+
 # Only the new cells move in legalization
 foreach inst [$block getInsts] {
   if {[dict exists $start_status [$inst getName]]} { $inst setPlacementStatus LOCKED }
@@ -127,6 +167,12 @@ set reroute {}
 foreach name $eco_touched {
   set net [$block findNet $name]
   if {$net ne "NULL"} { dict set reroute $name $net }
+}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set reroute [$net getName] $net }
+  }
 }
 if {[env_var_exists_and_non_empty ECO_ACCESS_PINS] && [file exists $::env(ECO_ACCESS_PINS)]} {
   set handle [open $::env(ECO_ACCESS_PINS)]
@@ -242,8 +288,8 @@ foreach {net rule} $clock_rules {
 }
 
 # Fill goes back after routing, as in the flow, where no new cell stands and
-# under its old name. The gaps that a displaced fill cell leaves beside the
-# new cells get new fill cells, widest first. The placer's own fill step
+# under its old name. The gaps that a displaced fill cell or a removed cell
+# leaves beside the new cells get new fill cells, widest first. The placer's own fill step
 # can't do it here: it does not see the fill put back, and overlapped it.
 set rows {}
 foreach inst $new_cells {
@@ -258,29 +304,34 @@ foreach name $::env(FILL_CELLS) {
 set fill_masters [lsort -integer -decreasing -index 0 $fill_masters]
 set restored 0
 set gap_fill 0
-foreach item $fill {
+foreach item [concat $fill [lmap span $vacated { list removed {} $span {} }]] {
   lassign $item name master location orient
-  set cell [odb::dbInst_create $block [$db findMaster $master] $name]
-  $cell setOrient $orient
-  $cell setLocation {*}$location
-  $cell setPlacementStatus PLACED
-  set box [$cell getBBox]
-  set y [$box yMin]
+  if {$name eq "removed"} {
+    # The span of an old cone cell that the plan removed
+    lassign $location x0 x1 y orient
+  } else {
+    set cell [odb::dbInst_create $block [$db findMaster $master] $name]
+    $cell setOrient $orient
+    $cell setLocation {*}$location
+    $cell setPlacementStatus PLACED
+    set box [$cell getBBox]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    set y [$box yMin]
+  }
   set spans {}
   if {[dict exists $rows $y]} {
     foreach span [dict get $rows $y] {
       lassign $span low high
-      if {$low < [$box xMax] && [$box xMin] < $high} { lappend spans $span }
+      if {$low < $x1 && $x0 < $high} { lappend spans $span }
     }
   }
-  if {![llength $spans]} {
+  if {$name ne "removed" && ![llength $spans]} {
     incr restored
     continue
   }
-  # Free stretches of the displaced cell's span, each filled from its left end
-  set x0 [$box xMin]
-  set x1 [$box xMax]
-  odb::dbInst_destroy $cell
+  # Free stretches of the span, each filled from its left end
+  if {$name ne "removed"} { odb::dbInst_destroy $cell }
   set free {}
   set start $x0
   foreach span [lsort -integer -index 0 $spans] {
@@ -305,7 +356,7 @@ foreach item $fill {
     if {$x != $end} { utl::error FLW 944 "a gap of [expr {$end - $x}] dbu at ($x, $y) fits no fill cell" }
   }
 }
-utl::info FLW 936 "[expr {[llength $fill] - $restored}] fill cells gave way to new cells, $gap_fill new fill cells close the gaps"
+utl::info FLW 936 "[expr {[llength $fill] - $restored}] fill cells gave way to new cells, $gap_fill new fill cells close the gaps, [llength $vacated] cells removed"
 
 global_connect
 check_placement

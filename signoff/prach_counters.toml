@@ -11,10 +11,16 @@ patience = 6
 results = "build/eco/counters/flow/results/asap7/prach/base"
 start = "build/flow/results/asap7/prach/base"
 
-# The synthesized netlist of the patched RTL, so that the bench on netlists,
-# the equivalence check and the register comparison judge the new function
+# The patched netlist: release 1.1's synthesized netlist with the changed
+# cones of the patched RTL's synthesis in place of the old ones, as the plan
+# writes it. The bench on netlists and the equivalence check judge the new
+# function on it, and the register comparison judges the final netlist
+# against the patched RTL. The patched RTL's own synthesis packs the
+# detector's record array into other registers than release 1.1's, so the
+# equivalence check could not pair 68 of them with the final netlist's
+# (run 21).
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "build/eco/counters/plan/prach_patched.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
