@@ -396,6 +396,9 @@ findings are fixed for release 1.2.
        and 16).
      - medium
      - The functional ECO of release 1.2 routes only the nets whose pins
-       changed, the nets that cross a new cell and the scan enable nets,
-       whose pins lost their access points when the router ripped them up.
-     - The ECO's run record (runs 18 and 19).
+       changed and the nets that cross a new cell. Read back from the routed
+       database, the clock nets' non-default rule made spacing markers at
+       clock wires all over the die, and the router ripped up untouched
+       nets around them. With the rule off during routing, and the four
+       pins that had stopped it routed anew, the route ends with no marker.
+     - The ECO's run record (runs 18 to 23).

@@ -348,10 +348,11 @@ to ``ID`` and ``STATUS`` when it wrote ``SCRATCH`` in place of ``STATUS``. The
 model's self-check (``python3 model/check_model.py`` in the copy) failed on
 an ``R`` line whose value was changed by one.
 
-The gate-level simulation of the 1.2 runs was not run, since no netlist of the
-ECO was built for it. At about 0.55 us of simulated time per second on
-a netlist, the no_roots run needs about 4.5 minutes per start, and rst_rx
-stays the longest run at about 15 minutes.
+The sign-off command's gate-level simulation ran every 1.2 run on the
+patched netlist and on the ECO's final netlist of run 22, from three random
+starts and from all ones, and all 24 items passed. At about 0.55 us of
+simulated time per second on a netlist, the no_roots run needs about 4.5
+minutes per start, and rst_rx stays the longest run at about 15 minutes.
 
 Proof of the counter rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -287,6 +287,26 @@ foreach {net rule} $clock_rules {
   $net setNonDefaultRule $rule
 }
 
+# Scan input buffers in RVT
+# Hold in shift from scan_in[2] to u_detector.floor_sum[10] stood at +0.4 ps
+# at FF in release 1.1 and at -0.9 ps after the ECO (run 22), where the
+# rerouted nets moved the clock arrivals at the two ends by under a
+# picosecond. Every scan input's port buffer takes the RVT cell of the same
+# size, whose footprint and pins are the same, so no wire changes. The scan
+# inputs have nanoseconds of setup slack in shift.
+set swapped 0
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[regsub {^(BUFx[0-9]+)_ASAP7_75t_L$} [[$inst getMaster] getName] {\1_ASAP7_75t_R} rvt]} {
+      $inst swapMaster [$db findMaster $rvt]
+      incr swapped
+    }
+  }
+}
+utl::info FLW 947 "$swapped scan input buffers swapped to RVT"
+
 # Fill goes back after routing, as in the flow, where no new cell stands and
 # under its old name. The gaps that a displaced fill cell or a removed cell
 # leaves beside the new cells get new fill cells, widest first. The placer's own fill step

@@ -1,4 +1,4 @@
-Runs 18 to 22: the counter ECO of release 1.2
+Runs 18 to 23: the counter ECO of release 1.2
 =============================================
 
 Release 1.2 makes the 17 event counters saturate at 0xFFFF and clear on a
@@ -129,3 +129,193 @@ nets without access points.
 
 Run 21 routes the clock nets without their non-default rule and puts the
 rule back once routing is done. The clock wires themselves are not touched.
+
+Run 21: the first routed ECO and its sign-off
+---------------------------------------------
+
+With the rule off, and the nets of the four pins that had stopped the
+earlier tries routed anew, the router's first iteration ended with 206
+markers in place of 538, and routing ended with no marker in its seventh
+iteration, 665 s for the whole route stage. The placer's fill step then
+overlapped the fill that had been put back (it did not see it), so the
+fill of the gaps beside the new cells is now placed by the ECO's own script.
+
+Sign-off of run 21 (``signoff run signoff/prach_counters.toml --record -j
+8``) passed bench, coverage, placement, routing, grid, crossings, clocks,
+power, IR and the rest, and failed four checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Check
+     - Run 21
+     - Cause and fix
+   * - electrical
+     - 31 pins over the slew limit at SS, worst 393 ps against 320
+       (``eco_counters_1036/A``, ``u_regport.hold_addr[2]`` among them)
+     - The new cones stand beside the counters and hung straight on start
+       nets from far away. Each start net that a cone reads now drives the
+       cone through a BUFx4 at its driver (389 buffers).
+   * - slack
+     - setup -82.9 ps at SS in func and capture,
+       ``u_regport.hold_addr[2]`` to ``u_core_regs.rdata[7]``
+     - The same new loads on the address bits. Fixed by the same buffers.
+   * - lvs, drc
+     - 20 n-wells reach no tap, 77 deck markers on well width
+     - The sites of the 784 removed cells stayed empty. They are filled now.
+   * - equiv
+     - 136 registers differ, 68 without a partner, all in
+       ``u_detector.info_entries``
+     - The patched RTL's own synthesis packs the detector's record array
+       into other registers than release 1.1's. The plan now also writes
+       the patched netlist, release 1.1's synthesized netlist with the new
+       cones, and sign-off takes it as the synthesized netlist.
+   * - frozen
+     - ``FILLER_*`` in the except list matched no change
+     - Fill is no start cell for the check. The list now holds the removed
+       logic cells alone.
+
+Run 22: the ECO with input buffers
+----------------------------------
+
+Run 22 is the ECO of flow commit a691419 on run 17's build of release 1.1,
+signed off with ``signoff run signoff/prach_counters.toml --record -j 12``,
+beside the own checks of release 1.2 (``make eco-own-checks``). The route
+ran once, with the four known pins' nets routed anew from the start, and
+ended with no marker. Its lines:
+
+.. code-block:: text
+
+   [INFO FLW-0946] 389 start nets read by the new cones, each through a buffer at its driver
+   [INFO FLW-0940] 927 routed nets cross a new cell on M1 or M2
+   [INFO FLW-0943] 221 nets routed without their non-default rule
+   [INFO FLW-0936] 1516 fill cells gave way to new cells, 2085 new fill cells close the gaps, 784 cells removed
+   route: 665 s, exit 0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - release 1.1 (run 17)
+     - release 1.2 (run 22)
+   * - setup, SS, func and capture
+     - +19.7 ps
+     - +19.6 ps
+   * - setup, SS, shift
+     - +109.7 ps
+     - +106.4 ps
+   * - hold, FF, func and capture
+     - +0.7 ps
+     - +0.4 ps
+   * - hold, FF, shift
+     - +0.4 ps
+     - -0.9 ps
+   * - clk_core insertion and skew at SS
+     - 254.7 to 288.3 ps, 33.7 ps
+     - 255.1 to 288.6 ps, 33.5 ps
+   * - static IR drop, worst rail
+     - 1.82%
+     - 1.82%
+   * - cells after routing
+     - 98,330
+     - 99,123
+   * - power at TT
+     - 97.5 mW
+     - 97.4 mW
+
+Sign-off passed 27 checks, among them bench, gatesim (24 of 24 on the
+patched and final netlists), coverage, mutants, equiv against the patched
+netlist, frozen, crossings, electrical, routing, drc, lvs and ir. It failed
+three:
+
+* slack: hold -0.9 ps at FF in shift, ``scan_in[2]`` to the SI pin of
+  ``u_detector.floor_sum[10]``. Release 1.1 had +0.4 ps on the same path.
+  Its data path is the port buffer and one net, which the ECO did not touch;
+  the clock arrival at the launching reference fell by 0.8 ps and at the
+  capturing flop rose by 0.5 ps.
+* goals: 3,876 nets rerouted against the bound of 3,256. The ECO's own list
+  holds 2,948 nets, so the router changed the wires of about 930 more while
+  it repaired its markers.
+* rtl: an error, "nothing behind [[retimed]] changed in the random cycles"
+  for 238 registers of the detector. Release 1.1's whole runs 15 and 17
+  passed this check. It was not run again alone, and the cause was not
+  traced.
+
+The own checks all passed: scan shift (16 chains, 1,113 cycles), the OCC
+simulation without delays and with SDF at SS and FF, the four-state check
+of the patched RTL, the counter proof, clocks (insertion, skew, port
+registers and clock slew in every mode and corner), cells (SLVT 11.0%) and
+the floorplan rules.
+
+The goals and their derivation
+------------------------------
+
+Both goals were set from the plan before run 22, as the plan's figures and
+an allowance:
+
+* Cells added, at most 3,564: the 1,188 cells of the changed cones in the
+  patched synthesis, with at most two fill cells each for the gaps beside
+  them. The frozen check does not count fill, and it counts the 389 input
+  buffers, so run 22 added 1,577.
+* Nets rerouted, at most 3,256: the 1,628 nets whose pins change in the
+  plan, and as many again for the routed nets that cross a new cell and for
+  the router's own repairs. Run 22 rerouted 3,876. The bound stays as it was
+  derived, and the miss is listed.
+
+Run 23: the scan input buffers in RVT
+-------------------------------------
+
+The hold miss of run 22 lies on a path that the ECO did not route, so its
+fix must not reroute anything either. Run 23 is run 22's ECO with every
+scan input's port buffer swapped to the RVT cell of the same size, after
+routing (``FLW-0947 12 scan input buffers swapped to RVT``). The cells keep
+footprint and pins, so the route is run 22's: the frozen check counts the
+same 1,577 cells added and 3,876 nets rerouted, and 12 cells resized. The
+scan inputs have over 100 ps of setup slack in shift.
+
+Only ``signoff run signoff/prach_counters.toml --only
+slack,electrical,frozen,lvs,goals`` was run on run 23's database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - run 22
+     - run 23
+   * - hold, FF, shift
+     - -0.9 ps
+     - +0.4 ps
+   * - ``scan_in_buffer_2`` delay at FF
+     - 16.1 ps (LVT)
+     - 19.5 ps (RVT)
+   * - hold, FF, func and capture
+     - +0.4 ps
+     - +0.4 ps
+   * - setup, SS, every mode
+     - unchanged
+     - unchanged
+
+Slack, electrical, frozen and LVS pass on it. The goal on nets rerouted
+still fails, as in run 22.
+
+Release 1.1 once more from an empty build (run 20)
+--------------------------------------------------
+
+Run 20 built flow commit ba1a364 in a clean clone into an empty build
+folder with ``make finish views``. Its placed, tree, routed and final
+databases and its final netlist are byte for byte run 17's, so release 1.1's
+RTL and scripts still rebuild it, and the ECO's start database is the same
+from any build.
+
+What was not done
+-----------------
+
+No whole ``make signoff`` of release 1.2 has run, from an empty build or
+otherwise, so release 1.2 has no release run. The register comparison's
+error of run 22 was not run again alone. The ECO still needs the nets of the
+four pins that stopped runs 18 and 19 routed anew from the start
+(``eco/counters/access_pins.txt``); whether it would route without them,
+now that the clock rule is off, was not tried.

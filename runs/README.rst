@@ -238,6 +238,39 @@ Liberty and is an estimate throughout.
      - 0
      - 0 router markers
      - databases and final netlist identical to run 17's
+   * - 21
+     - as run 19, the clock nets routed without their non-default rule
+     - ECO to GDS and sign-off (``prach_counters``): 4 checks fail
+     - -82.9 (extracted)
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - 0 router markers; deck: well width (77 markers)
+     - 1,188 cells added, 784 removed
+   * - 22
+     - as run 21, with a buffer at the driver of each start net that a
+       cone reads and the removed cells' sites filled (flow a691419)
+     - ECO to GDS and sign-off (``prach_counters``): 27 checks pass; hold,
+       nets rerouted and the register comparison fail
+     - +19.6 (extracted)
+     - 0
+     - +157.4 (extracted)
+     - -0.9 ps at FF in shift (extracted)
+     - 0
+     - 0 router markers; deck: no judged item fails
+     - 99,123 cells, 56.5% of the core; 1,577 added, 784 removed, 3,876
+       nets rerouted
+   * - 23
+     - as run 22, with the scan input buffers in RVT
+     - ECO to GDS; slack, electrical, frozen, LVS and goals only
+     - +19.6 (extracted)
+     - not kept
+     - not kept
+     - +0.4 ps at FF in every mode (extracted)
+     - 0
+     - 0 router markers; deck not run
+     - as run 22
 
 Records
 -------
@@ -274,4 +307,4 @@ Records
 * ``11-eco-counters.rst``: release 1.2's counter ECO on release 1.1's final
   database, the plan of its changed cones, the router's stops on pins
   without access points and their cause, and the ECO's sign-off (runs 18
-  to 21), with release 1.1 rebuilt once more from an empty build (run 20).
+  to 23), with release 1.1 rebuilt once more from an empty build (run 20).

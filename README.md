@@ -9,7 +9,141 @@ timing offset and power. The block runs clk_core at 1105.92 MHz, clk_rx at
 805.664 MHz and clk_cfg at 125 MHz, has two OCCs and nine SRAM macros, and is
 implemented flat in ASAP7 with OpenROAD-flow-scripts.
 
-**Status: signed off.** Run 17 took commit 9eb1b61 (release 1.1, RTL
+**Release 1.2** makes the 17 event counters saturate at 0xFFFF and clear on
+a write, as a functional ECO on release 1.1's final routed database. Its RTL
+change is a patch in `eco/counters`, applied to a copy of the sources, and
+`make eco-counters` synthesizes the patched copy, plans the copy of each
+changed cone into the database, places and routes the new cells with every
+start cell in place, and writes the final database and GDS. Release 1.1's
+RTL and scripts are unchanged, and `make` still rebuilds its database
+byte for byte (run 20). The state of 1.2 is in the section Release 1.2
+below: it is made and checked (run 22), and not signed off.
+
+![Release 1.2](doc/images/final_counters.png)
+
+*Flops of release 1.2's final database (run 22), coloured by unit as
+below, with the ECO's new cells in magenta beside the rx counters (pink,
+north-east) and the core counters (light blue, east).*
+
+## Release 1.2
+
+### The change
+
+| Counter behaviour | Release 1.1 | Release 1.2 |
+|---|---|---|
+| event at 0xFFFF | wraps to 0 | stays at 0xFFFF |
+| write to a counter's address | refused, `cfg_err` high, no effect | accepted, clears the counter, data ignored |
+| event and clear in one cycle | (no clear) | counter reads 1 |
+| writes to `ID` and `STATUS` | refused | refused |
+
+The specification (section Registers) and the interface description
+(section Registers) describe 1.2 and say what 1.1 did. The patch
+`eco/counters/rtl.patch` changes `prach_rx_regs` and `prach_core_regs`, and
+`eco/counters/bench.patch` the bench, model, case generator and cases. The
+bench keeps its 12 runs and all of 1.1's items, and the new checks ride in
+them (counters driven to 0xFFFF in both domains, clears of saturated and
+counting counters beside neighbours, clears right after each reset, and
+refused writes to `ID` and `STATUS`). What the ports cannot show (an event
+in the clearing cycle is kept) is proved on the RTL by `make eco-proofs`.
+
+### How the ECO is made
+
+`make eco-counters` runs on an existing build of release 1.1 and leaves its
+stages alone:
+
+1. `eco-synth` synthesizes the patched copy with 1.1's own script.
+2. `eco-generic` and `eco-plan` (`flow/eco_cones.py`) compare both designs
+   endpoint by endpoint before technology mapping, by structure, random
+   simulation and ABC's `cec`, and plan the copy of every changed cone from
+   the patched netlist into the database: 292 changed endpoints (272 counter
+   bits, 2 error flags, 18 clock gate enables), 1,188 new cells, 784 old cone
+   cells removed. The plan also writes the patched netlist (1.1's
+   synthesized netlist with the new cones), which sign-off takes as the
+   synthesized netlist.
+3. `eco-route` (`flow/eco_functional.tcl`) applies the plan, buffers each of
+   the 389 start nets that the cones read at its driver, places the new
+   cells beside the counters with every start cell locked, routes the nets
+   whose pins changed and those that cross a new cell, swaps the scan input
+   buffers to RVT, and puts the fill back.
+4. `eco-finish` writes the final database, netlist, SPEF and GDS.
+
+Routing only the changed nets first stopped eight times on pins of
+untouched cells without access points (DRT-1231), as 1.1's ECO had on runs
+10 and 16. Read back from the routed database, the clock nets' non-default
+rule made 346 spacing markers at clock wires all over the die, and the
+router ripped up untouched nets around them. The ECO now routes with that
+rule off, and puts it back after, with the nets of the four pins that had
+stopped it routed anew, and routing ends with no marker (record in
+`runs/11-eco-counters.rst`).
+
+### Targets of release 1.2
+
+Figures are run 22's: `make eco-counters` on run 17's build of release 1.1
+(flow commit a691419), then `signoff run signoff/prach_counters.toml --record
+-j 12` and the own checks on its database. Run 22 was not a whole `make
+signoff` from an empty build.
+
+| Target | Limit | Measured (run 22) | Source |
+|---|---|---|---|
+| Function, patched RTL | all 12 runs pass | 18 of 18 items pass, 128 cycles per root | sign-off bench |
+| Function on the netlists | every run passes | 24 of 24 items, patched and final netlists | sign-off gatesim |
+| Coverage | 90% of lines and branches | 98.4% lines, 95.5% branches | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | sign-off mutants |
+| Counter rules (event in a clearing cycle kept, saturation, neighbours) | proved | proved unbounded (abc pdr) in 25 s | own `make eco-proofs` |
+| Final netlist equal to the patched netlist | proved | passes (6 of 6) | sign-off equiv |
+| RTL against the final netlist | every register | **error**: the random runs changed nothing behind `[[retimed]]` (238 registers of the detector) | sign-off rtl |
+| Setup, every mode, SS, FF, TT | WNS >= 0 | +19.6 ps at SS in func and capture; shift +106.4 ps | sign-off slack |
+| Hold, every mode, SS, FF, TT | WNS >= 0 | **-0.9 ps** at FF in shift (`scan_in[2]` to `u_detector.floor_sum[10]`, 1 endpoint); func and capture +0.4 ps at FF | sign-off slack |
+| Insertion, SS late | at most 350 ps | clk_core 255.1 to 288.6 ps, clk_rx 218.5 to 245.3, clk_cfg 178.3 to 186.7, scan_clk in shift 262.9 to 304.6 | own `make eco-clocks-final` |
+| Skew per domain | at most 80 ps | clk_core 33.5 ps, clk_rx 26.8, clk_cfg 8.4, scan_clk in shift 41.7 | own `make eco-clocks-final` |
+| Port registers from the mean | within 25 ps | clk_core -8.8 ps at SS, +8.1 at FF | own `make eco-clocks-final` |
+| Clock slew at TT | at most 60 ps | worst 55.4 ps, none over | own `make eco-clocks-final` |
+| Slew, capacitance, fanout | none over | none over | sign-off electrical |
+| Routing, DRC, LVS | clean | no router marker; routing, drc and lvs pass | sign-off |
+| Static IR drop | at most 2.5% | 1.82% (12.76 mV) | sign-off ir |
+| SLVT share | at most 28% | 11.0% (10,884 of 99,123 cells) | own `make eco-cells-final` |
+| Floorplan, utilization at the floorplan | as 1.1 | passes, 53.0% | own `make eco-floorplan-final` |
+| Scan shift, final netlist | every chain | 16 chains, 1,113 shift cycles | own `make eco-scan-final` |
+| OCC pulses | two full-period pulses, no phase under half a period | without delays: 192 of 192 pairs per OCC, every phase at least half the period; with SDF at SS and FF: 192 of 192, no phase under the clean pulse | own `make eco-occ-sim` |
+| No unknown control output after reset | none | none in 4 seeds | own `make eco-xcheck` |
+| Frozen start | pins, pin order, outline, clock tree, placement | all kept; 784 old cone cells removed, as listed | sign-off frozen |
+| Cells added (goal) | at most 3,564 | 1,577 (1,188 cone cells, 389 input buffers) | sign-off goals |
+| Nets rerouted (goal) | at most 3,256 | **3,876** | sign-off goals |
+| Power at the workload | recorded | 97.4 mW at TT (SRAM macros 54.5 mW, an estimate) | sign-off power |
+
+
+### Closed and open in release 1.2
+
+Release 1.2 is **not signed off**. Run 22's sign-off passed 27 checks and
+failed three. Two stand in `signoff/pending`, and the third is fixed in run
+23:
+
+- Hold in shift at FF: -0.9 ps from `scan_in[2]` to
+  `u_detector.floor_sum[10]`, the path that had the smallest margin in 1.1
+  (+0.4 ps). The rerouted nets moved the clock arrivals at its two ends by
+  under a picosecond. The ECO now swaps every scan input's port buffer to
+  the RVT cell of the same footprint, which changes no wire (run 23). On
+  run 23's database, sign-off's slack check reads hold +0.4 ps at FF in every
+  mode (shift +0.4 ps on another path) and setup unchanged, and electrical,
+  frozen and LVS pass. Those were `--only` checks, not a whole run, so the
+  row is off the pending list but the fix is not yet signed off whole.
+- Nets rerouted: 3,876 against the goal of 3,256 that the plan gave before
+  the ECO ran. The ECO's own list holds 2,948 nets (the plan's 1,628, the
+  input buffers' nets, 927 nets that crossed a new cell and the nets of four
+  pins without access); the router changed the wires of about 930 more
+  while it repaired its markers. The goal stays as derived.
+- The register comparison ended with an error: its random runs changed
+  nothing behind the `[[retimed]]` entry (the detector's record array and
+  238 registers in its cone). Release 1.1's whole runs 15 and 17 passed the
+  same check; the cause was not traced.
+
+No whole `make signoff` of release 1.2 from an empty build has been made,
+and the release is not made.
+
+
+## Release 1.1
+
+**Release 1.1 is signed off.** Run 17 took commit 9eb1b61 (release 1.1, RTL
 4a6dce4) from a clean clone into an empty build folder with `make signoff
 SIGNOFF_ARGS="--release -j 12"` and gave SIGNOFF PASS (29 checks pass, the
 rest have nothing to judge) in 1 h 32 min, with every one of the project's
@@ -48,7 +182,7 @@ green, IFFT blue, detector brown, report queue yellow, core registers light
 blue; macros dark grey. Wires are not drawn. The picture of the global
 placement of commit 833d829 is `doc/images/placed.png`.*
 
-## Targets
+### Targets of release 1.1
 
 Layout figures are from run 15. "Sign-off" means the sign-off command's
 whole run in `make signoff` of run 15; "own" means the project's check in
@@ -92,7 +226,7 @@ complex twiddle multipliers at two lanes. `LANES = 1` would halve the
 sustained rate below the specification's one root per 128 cycles (runs 1
 to 3).
 
-## Closed and open
+### Closed and open in release 1.1
 
 Closed: specification and interface description, bit-exact reference model,
 RTL of every unit (frozen), the self-checking bench with coverage (in CI),
@@ -122,7 +256,9 @@ Still open or thin:
   320 cycles.
 - The OCC's clean pulses have low phases 9.7 ps (clk_core) and 9.6 ps
   (clk_rx) under half the period at SS, from the clock path's rise and fall
-  delays, so `make occ-sim` judges mode changes against the clean pulse.
+  delays. Since release 1.2, `make occ-sim` also runs the bench on the final
+  netlist without delays, where every phase is held to half the period, and
+  the integration notes give the duty-cycle distortion.
 
 ## Building and testing
 
@@ -136,12 +272,25 @@ placement, then checks the placed database for unconstrained endpoints,
 unmatched constraints, illegal macros, unconnected supplies and the FIFO
 pointer bounds, runs `signoff run signoff/prach.toml --early` on it, and
 holds it to the floorplan and scan targets. It took 718 s on a clean clone
-of commit 9eb1b61. Coverage (90% of lines and branches) is part of it.
+of commit 9eb1b61 on an idle machine, and 2,146 s on a clean clone of
+a691419 while two sign-off runs and an ECO route ran beside it. Coverage
+(90% of lines and branches) is part of it.
+
+CI also builds the patched copy of release 1.2 (`make eco-bench`) and runs
+the sign-off command's bench and coverage on it with
+`signoff/prach_counters.toml`.
 
 The whole sign-off is a separate command, too long for CI (two to three
 hours on 8 to 12 threads; run 15 took 1 h 52 min):
 
     make signoff
+
+It builds and signs off both releases: release 1.1 from RTL, then the
+counter ECO of release 1.2 on its final database (`make eco-counters`,
+which runs alone on an existing 1.1 build), with `signoff run
+signoff/prach_counters.toml` and the own checks on the ECO's database beside
+release 1.1's (`make eco-own-checks`: scan shift, OCC simulation, four-state
+check of the patched RTL, the counter proof, clocks, cells and floorplan).
 
 It takes the design from RTL through the clock tree (`make cts`), global
 routing with repair (`make grt`), detailed routing (`make route`), the
@@ -207,6 +356,12 @@ KLayout's Python module (`$PYTHON_EXE`) and Python 3 with NumPy.
 
 ## Release
 
+Release 1.2 is not made yet. Its sign-off configuration,
+`signoff/prach_counters.toml`, includes the same locked limits as 1.1,
+freezes pins, pin order, outline, clock tree and the placement of every
+start cell of 1.1's final database, and bounds the cells added and nets
+rerouted from the plan of the patched synthesis. Release 1.2 waits for one `make signoff SIGNOFF_ARGS="--release -j 12"` from an empty build with SIGNOFF PASS for both configurations.
+
 Release 1.1 is commit 9eb1b61. It holds the RTL, constraints, flow and
 sign-off configuration of commit 3f20952, which differs from run 15's commit
 72a7c2b only by the removed pending row and run 15's figures in
@@ -236,5 +391,6 @@ Release 1.0 was commit 74ebd24, with the design of commit ace022d and run
 | `flow/` | ORFS configuration, Tcl hooks and the floorplan generator |
 | `scripts/` | checks on the placed design, the layout picture, and the generators of the pin map and scan chain tables |
 | `verify/` | OCC netlist simulation and four-state check |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configurations of release 1.1 (`prach.toml`) and 1.2 (`prach_counters.toml`), and the locked limits |
+| `eco/` | release 1.2's patches, its design description for sign-off, and the pins whose nets its route takes anew |
 | `runs/` | table of runs and a record of each run that decided something |
