@@ -670,24 +670,7 @@ def main():
             load_count[net] = load_count.get(net, 0) + 1
     for net, count in lost.items():
         load_count[net] -= count
-    removed = set()
-    queue = [net for net in lost if load_count[net] == 0]
-    while queue:
-        net = queue.pop()
-        if net in final.ports["output"] or net not in final.driver:
-            continue
-        name, _ = final.driver[net]
-        master, connections = final.instances[name]
-        if is_register(master) or is_macro(master) or is_clock_gate(master) or name in removed:
-            continue
-        if any(load_count.get(n, 0) > 0 for p, n in connections.items() if is_output(master, p)):
-            continue
-        removed.add(name)
-        for pin, input_net in connections.items():
-            if not is_output(master, pin):
-                load_count[input_net] -= 1
-                if load_count[input_net] == 0:
-                    queue.append(input_net)
+    removed = sweep(final, load_count, list(lost))
 
     # Nets whose pins change
     touched = {net for _, pins in new_cells.values() for _, net in pins.values()}
@@ -730,6 +713,27 @@ def main():
           f"{len(touched)} nets whose pins change")
 
 
+def sweep(netlist, load_count, queue):
+    """Logic cells left without a load once the nets in queue lost theirs."""
+    removed = set()
+    while queue:
+        net = queue.pop()
+        if load_count.get(net, 0) > 0 or net in netlist.ports["output"] or net not in netlist.driver:
+            continue
+        name, _ = netlist.driver[net]
+        master, connections = netlist.instances[name]
+        if is_register(master) or is_macro(master) or is_clock_gate(master) or name in removed:
+            continue
+        if any(load_count.get(n, 0) > 0 for p, n in connections.items() if is_output(master, p)):
+            continue
+        removed.add(name)
+        for pin, input_net in connections.items():
+            if not is_output(master, pin):
+                load_count[input_net] -= 1
+                queue.append(input_net)
+    return removed
+
+
 def write_patched(source, path, synth, new_cells, changed, synth_nets, new_nets):
     """The frozen design's synthesized netlist with the planned cones in place
     of the old ones: the netlist that the ECO implements, register for
@@ -764,22 +768,7 @@ def write_patched(source, path, synth, new_cells, changed, synth_nets, new_nets)
         load_count[old] -= 1
         load_count[net] = load_count.get(net, 0) + 1
         queue.append(old)
-    removed = set()
-    while queue:
-        net = queue.pop()
-        if load_count.get(net, 0) > 0 or net in synth.ports["output"] or net not in synth.driver:
-            continue
-        name, _ = synth.driver[net]
-        master, connections = synth.instances[name]
-        if is_register(master) or is_macro(master) or is_clock_gate(master) or name in removed:
-            continue
-        if any(load_count.get(n, 0) > 0 for p, n in connections.items() if is_output(master, p)):
-            continue
-        removed.add(name)
-        for pin, input_net in connections.items():
-            if not is_output(master, pin):
-                load_count[input_net] -= 1
-                queue.append(input_net)
+    removed = sweep(synth, load_count, queue)
 
     def verilog(net):
         if net in synth.ports["input"] or net in synth.ports["output"] or re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", net):
