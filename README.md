@@ -124,7 +124,8 @@ failed three. Two stand in `signoff/pending`, and the third is fixed in run
   under a picosecond. The ECO now swaps every scan input's port buffer to
   the RVT cell of the same footprint, which changes no wire (run 23). On
   run 23's database, sign-off's slack check reads hold +0.4 ps at FF in every
-  mode (shift +0.4 ps on another path) and setup unchanged, and electrical,
+  mode (in shift on `u_occasion_buffer.u_table.write_data[174]` to the slice 2
+  macro, as in func and capture) and setup unchanged, and electrical,
   frozen and LVS pass. Those were `--only` checks, not a whole run, so the
   row is off the pending list but the fix is not yet signed off whole.
 - Nets rerouted: 3,876 against the goal of 3,256 that the plan gave before
