@@ -273,8 +273,9 @@ placement, then checks the placed database for unconstrained endpoints,
 unmatched constraints, illegal macros, unconnected supplies and the FIFO
 pointer bounds, runs `signoff run signoff/prach.toml --early` on it, and
 holds it to the floorplan and scan targets. It took 718 s on a clean clone
-of commit 9eb1b61 on an idle machine, and 2,146 s on a clean clone of
-a691419 while two sign-off runs and an ECO route ran beside it. Coverage
+of commit 9eb1b61, 2,146 s on a clean clone of a691419 while two sign-off
+runs and an ECO route ran beside it, and 681 s on a clean clone of 311d587
+with the 1.2 bench, on an idle machine. Coverage
 (90% of lines and branches) is part of it.
 
 CI also builds the patched copy of release 1.2 (`make eco-bench`) and runs
