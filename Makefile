@@ -150,20 +150,25 @@ finish: eco
 # scan-inserted netlist, SPEF and the SDC of each mode
 VIEWS = $(BUILD)/views
 
-views: finish
-	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+# $(1) flow command, $(2) results folder, $(3) views folder
+define write_views
+	rm -rf $(3) && mkdir -p $(3)
 	for corner in lef slow fast typical; do \
-	  $(ORFS) run RUN_SCRIPT=flow/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner \
-	    VIEW_ODB=$(FINAL) VIEW_SPEF=$(RESULTS)/6_final.spef VIEW_DIR=$(VIEWS) || exit 1; \
+	  $(1) run RUN_SCRIPT=flow/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner \
+	    VIEW_ODB=$(2)/6_final.odb VIEW_SPEF=$(2)/6_final.spef VIEW_DIR=$(3) || exit 1; \
 	done
-	cp $(FINAL_GDS) $(VIEWS)/prach.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/prach.v
-	for corner in SS TT FF; do cp $(RESULTS)/6_final.spef $(VIEWS)/prach_$$corner.spef; done
+	cp $(2)/6_final.gds $(3)/prach.gds
+	cp $(2)/6_final.v $(3)/prach.v
+	for corner in SS TT FF; do cp $(2)/6_final.spef $(3)/prach_$$corner.spef; done
 	for mode in func shift capture; do \
-	  $(ORFS) run RUN_SCRIPT=flow/write_views.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode VIEW_CORNER=sdc VIEW_MODE=$$mode \
-	    VIEW_ODB=$(FINAL) VIEW_SPEF=$(RESULTS)/6_final.spef VIEW_DIR=$(VIEWS) || exit 1; \
+	  $(1) run RUN_SCRIPT=flow/write_views.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode VIEW_CORNER=sdc VIEW_MODE=$$mode \
+	    VIEW_ODB=$(2)/6_final.odb VIEW_SPEF=$(2)/6_final.spef VIEW_DIR=$(3) || exit 1; \
 	done
-	ls -l $(VIEWS)
+	ls -l $(3)
+endef
+
+views: finish
+	$(call write_views,$(ORFS),$(RESULTS),$(VIEWS))
 
 # IR feed points of the bump sites, read from the floorplan's M9 straps
 bumps: floorplan
@@ -230,7 +235,7 @@ signoff-run: finish
 	exit $$status
 
 signoff: finish views eco-finish
-	$(MAKE) -k -j4 signoff-run own-checks eco-signoff-run eco-own-checks
+	$(MAKE) -k -j4 signoff-run own-checks eco-signoff-run eco-own-checks eco-views
 
 # Worst path of each mode and check and the worst IR drop per rail, excerpted
 # from a sign-off run's reports for the integration notes. It reads the
@@ -324,14 +329,13 @@ eco-plan: eco-generic
 
 # The edits, placement and routing on the start database. A try that stops
 # on a pin without access (DRT-1231) is made again with that pin's net also
-# routed anew, six tries at most. eco/counters/access_pins.txt lists the pins
-# that stopped earlier runs.
+# routed anew, six tries at most.
 ECO_FINAL = $(ECO_RESULTS)/6_final.odb
 ECO_EXTRA = $(ECO_DIR)/plan/access_nets.txt
 
 eco-route: eco-plan
-	$(ECO_STAGE) route --inputs $(ECO_PLAN) $(ECO_START)/6_final.odb flow/eco_functional.tcl flow/eco_route.sh eco/counters/access_pins.txt \
-	  --outputs $(ECO_RESULTS)/6_1_fill.odb -- env ECO_ORFS='$(ECO_ORFS)' sh flow/eco_route.sh $(ECO_START) $(ECO_RESULTS) $(ECO_PLAN) $(ECO_EXTRA) eco/counters/access_pins.txt
+	$(ECO_STAGE) route --inputs $(ECO_PLAN) $(ECO_START)/6_final.odb flow/eco_functional.tcl flow/eco_route.sh \
+	  --outputs $(ECO_RESULTS)/6_1_fill.odb -- env ECO_ORFS='$(ECO_ORFS)' sh flow/eco_route.sh $(ECO_START) $(ECO_RESULTS) $(ECO_PLAN) $(ECO_EXTRA)
 
 # Final report, netlist, SPEF and GDS of the ECO's database
 ECO_FINAL = $(ECO_RESULTS)/6_final.odb
@@ -342,15 +346,29 @@ eco-finish: eco-route
 
 # The ECO alone, on an existing build of release 1.1 whose stages it does not
 # run again
+# Hand-off views of release 1.2, as release 1.1's
+ECO_VIEWS = $(ECO_DIR)/views
+
+eco-views: eco-finish
+	$(call write_views,$(ECO_ORFS),$(ECO_RESULTS),$(ECO_VIEWS))
+
 eco-counters: eco-finish
 
 # Sign-off of release 1.2 and the project's own checks on its database
-ECO_OWN_CHECKS = eco-scan-final eco-occ-sim eco-xcheck eco-proofs eco-clocks-final eco-cells-final eco-floorplan-final
+ECO_OWN_CHECKS = eco-scope eco-scan-final eco-occ-sim eco-xcheck eco-proofs eco-clocks-final eco-cells-final eco-floorplan-final
 
 eco-signoff-run: eco-finish
 	status=0; signoff run signoff/prach_counters.toml $(SIGNOFF_ARGS) || status=1; \
 	python3 scripts/ir_summary.py build/signoff/prach_counters/ir > build/signoff/ir_worst_counters.txt || status=1; \
 	exit $$status
+
+# The patch touches only the two register blocks, and the final netlist
+# differs from release 1.1's only in the plan's edits. With release 1.1's
+# register comparison this stands in for release 1.2's, whose random runs
+# never move the detector (see signoff/pending).
+eco-scope: eco-finish
+	python3 scripts/check_eco_scope.py --patch eco/counters/rtl.patch --allowed rtl/prach_rx_regs.sv rtl/prach_core_regs.sv \
+	  --plan $(ECO_PLAN) --start $(ECO_START)/6_final.v --final $(ECO_RESULTS)/6_final.v --prefix eco_counters
 
 eco-scan-final: eco-finish
 	BUILD_DIR=$(CURDIR)/build/verify_scan_counters verify/scan/run.sh $(ECO_FINAL)
@@ -382,5 +400,5 @@ picture-counters: eco-finish
 	PLACED_ODB=$(ECO_FINAL) PLACEMENT_TXT=$(ECO_BUILD)/placement_final.txt openroad -no_splash -exit scripts/dump_placement.tcl
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(ECO_BUILD)/placement_final.txt doc/images/final_counters.png
 
-.PHONY: picture-counters eco-bench eco-source eco-synth eco-generic eco-generic-run eco-plan eco-route eco-finish eco-counters \
+.PHONY: eco-views picture-counters eco-bench eco-source eco-synth eco-generic eco-generic-run eco-plan eco-route eco-finish eco-counters \
   eco-signoff-run eco-own-checks $(ECO_OWN_CHECKS)

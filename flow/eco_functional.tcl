@@ -187,70 +187,11 @@ if {[env_var_exists_and_non_empty ECO_ACCESS_PINS] && [file exists $::env(ECO_AC
   }
   close $handle
 }
-# Routed nets whose M1 or M2 wires cross a new cell are routed anew as well,
-# since the router would rip them up to reach the new pins. A net that the
-# router rips up in an incremental route can stop it with DRT-1231 at a pin
-# of an untouched cell, where a net routed anew gets its access points.
-set margin [expr {$dbu / 10}]
-set tile [expr {2 * $dbu}]
-set grid {}
-foreach inst $new_cells {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $margin}]
-  set y0 [expr {[$box yMin] - $margin}]
-  set x1 [expr {[$box xMax] + $margin}]
-  set y1 [expr {[$box yMax] + $margin}]
-  for {set tx [expr {$x0 / $tile}]} {$tx <= $x1 / $tile} {incr tx} {
-    for {set ty [expr {$y0 / $tile}]} {$ty <= $y1 / $tile} {incr ty} {
-      dict lappend grid $tx,$ty [list $x0 $y0 $x1 $y1]
-    }
-  }
-}
-proc crosses_new_cell {x0 y0 x1 y1} {
-  for {set tx [expr {$x0 / $::tile}]} {$tx <= $x1 / $::tile} {incr tx} {
-    for {set ty [expr {$y0 / $::tile}]} {$ty <= $y1 / $::tile} {incr ty} {
-      if {![dict exists $::grid $tx,$ty]} continue
-      foreach box [dict get $::grid $tx,$ty] {
-        lassign $box bx0 by0 bx1 by1
-        if {$x0 <= $bx1 && $bx0 <= $x1 && $y0 <= $by1 && $by0 <= $y1} { return 1 }
-      }
-    }
-  }
-  return 0
-}
-set decoder [odb::dbWireDecoder]
-set neighbours 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $reroute [$net getName]]} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  $decoder begin $wire
-  set last {}
-  set crossing 0
-  while {!$crossing} {
-    set op [$decoder next]
-    if {$op == $odb::dbWireDecoder_END_DECODE} break
-    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
-      set last {}
-      continue
-    }
-    if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} continue
-    set point [lrange [$decoder getPoint] 0 1]
-    if {[[$decoder getLayer] getName] in {M1 M2}} {
-      lassign [expr {[llength $last] ? $last : $point}] ax ay
-      lassign $point bx by
-      set crossing [crosses_new_cell [expr {min($ax, $bx)}] [expr {min($ay, $by)}] [expr {max($ax, $bx)}] [expr {max($ay, $by)}]]
-    }
-    set last $point
-  }
-  if {$crossing} {
-    dict set reroute [$net getName] $net
-    incr neighbours
-  }
-}
-utl::info FLW 940 "$neighbours routed nets cross a new cell on M1 or M2"
 
-
+# Routed nets that merely cross a new cell keep their wires, and the router
+# rips up only those that conflict with the new pins. Routing every net that
+# crossed a new cell on M1 or M2 anew changed 847 nets in run 22, and the
+# router's own rip-ups changed 66 in run 25a.
 foreach net [dict values $reroute] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -272,20 +213,70 @@ set clock_rules {}
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
   if {$rule ne "NULL"} {
-    lappend clock_rules $net $rule
+    set held NULL
+    if {[$net getWire] ne "NULL"} {
+      set held [odb::dbWire_create $block]
+      $held append [$net getWire]
+    }
+    lappend clock_rules $net $rule $held
     $net setNonDefaultRule NULL
   }
 }
-utl::info FLW 943 "[expr {[llength $clock_rules] / 2}] nets routed without their non-default rule"
+utl::info FLW 943 "[expr {[llength $clock_rules] / 3}] nets routed without their non-default rule"
 
 set arguments [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -drc_report_iter_step 1 -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 detailed_route {*}$arguments
-foreach {net rule} $clock_rules {
-  $net setNonDefaultRule $rule
+
+# The router writes every wire of a net that it read without the rule back
+# without it, so in run 22 210 clock nets came out unchanged in shape but
+# with TAPER on every path, and counted as rerouted. Where the layers, points
+# and vias are the same, the held wire with its rule goes back.
+proc wire_shapes {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set shapes {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    switch -- $op \
+      $odb::dbWireDecoder_PATH - $odb::dbWireDecoder_JUNCTION - $odb::dbWireDecoder_SHORT - $odb::dbWireDecoder_VWIRE {
+        lappend shapes path [[$decoder getLayer] getName]
+      } \
+      $odb::dbWireDecoder_POINT - $odb::dbWireDecoder_POINT_EXT {
+        lappend shapes [$decoder getPoint]
+      } \
+      $odb::dbWireDecoder_VIA {
+        lappend shapes [[$decoder getVia] getName]
+      } \
+      $odb::dbWireDecoder_TECH_VIA {
+        lappend shapes [[$decoder getTechVia] getName]
+      } \
+      $odb::dbWireDecoder_RECT {
+        lappend shapes rect
+      }
+  }
+  return $shapes
 }
+set kept 0
+set moved {}
+foreach {net rule held} $clock_rules {
+  $net setNonDefaultRule $rule
+  set wire [$net getWire]
+  if {$held eq "NULL"} {
+    lappend moved [$net getName]
+  } elseif {[wire_shapes $wire] eq [wire_shapes $held]} {
+    odb::dbWire_destroy $wire
+    $held attach $net
+    incr kept
+  } else {
+    odb::dbWire_destroy $held
+    lappend moved [$net getName]
+  }
+}
+utl::info FLW 948 "$kept nets keep their wire with the rule, [llength $moved] were rerouted: $moved"
 
 # Scan input buffers in RVT
 # Hold in shift from scan_in[2] to u_detector.floor_sum[10] stood at +0.4 ps

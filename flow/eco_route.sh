@@ -1,16 +1,14 @@
 #!/bin/sh
 # Runs the ECO's routing session, and again with the nets of pins that lost
-# their access points (DRT-1231) routed anew too. The pins found so in earlier
-# runs are known from the start.
+# their access points (DRT-1231) routed anew too
 set -u
 start=$1
 results=$2
 plan=$3
 extra=$4
-known=$5
 
 mkdir -p "$results"
-cp "$known" "$extra"
+: > "$extra"
 cp "$start/5_route.sdc" "$start/6_1_fill.sdc" "$results/"
 for try in 1 2 3 4 5 6; do
   log=$results/eco_route_try$try.log
