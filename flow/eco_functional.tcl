@@ -231,7 +231,7 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
 detailed_route {*}$arguments
 
 # The router writes every wire of a net that it read without the rule back
-# without it, so in run 22 210 clock nets came out unchanged in shape but
+# without it, so in run 22 213 clock nets came out unchanged in shape but
 # with TAPER on every path, and counted as rerouted. Where the layers, points
 # and vias are the same, the held wire with its rule goes back.
 proc wire_shapes {wire} {
