@@ -436,6 +436,25 @@ and fails on the wrapping copy in 3 s, at step 1 on the 0xFFFF row.
 The proof covers the two register blocks alone. Whether each event pulse and
 each register access reaches its block is left to the bench, as before.
 
+Scope of the ECO
+~~~~~~~~~~~~~~~~
+
+The sign-off command's register comparison of release 1.2 ends with an error
+(``signoff/pending`` gives the reason). It needs its random runs to move the
+registers behind the detector's record array, which synthesis renames, and
+they do on release 1.1 but not on release 1.2, whose detector is the same.
+``make eco-scope`` (``scripts/check_eco_scope.py``) stands in for it, beside
+release 1.1's comparison, which passes. It fails if the patch touches any
+file but ``prach_rx_regs.sv`` and ``prach_core_regs.sv``, or if a cell of
+release 1.2's final netlist differs from release 1.1's in cell type or in
+the net on any pin, unless the plan reconnects it, adds it (its name begins
+with the ECO's prefix) or removes it, or it is fill, or only its threshold
+voltage changed. On run 22's netlists it reads 229,276 cells the same, 299
+reconnected (274 counter flops and 25 clock gates), 1,577 added and 784
+removed. It was seen to fail on a copy of that final netlist with one pin
+of one gate moved to another net, and with ``prach_core_regs.sv`` left off
+its list of files.
+
 Own checks
 ----------
 

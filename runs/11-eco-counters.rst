@@ -310,12 +310,122 @@ databases and its final netlist are byte for byte run 17's, so release 1.1's
 RTL and scripts still rebuild it, and the ECO's start database is the same
 from any build.
 
+Runs 24a to 24c: the register comparison
+----------------------------------------
+
+Run 24a is ``signoff run signoff/prach_counters.toml --only rtl`` alone on
+run 22's database. It ends with the same error as run 22, in 497 s:
+
+.. code-block:: text
+
+   OPEN  rtl          0 of 1 items passed, 497 s
+           error run: nothing behind [[retimed]] changed in the random cycles
+           (u_detector.emit_aborted[0], u_detector.emit_aborted[1],
+           u_detector.level_high_part[0] and 235 more); check the design's
+           clocks and each reset's level
+
+Run 24b is the same check of release 1.1 (``signoff/prach.toml``) on run
+17's database, with the same tool (signoff 1.6d) and the same ``[[retimed]]``
+entry. It passes 7 of 7 items in 533 s, with 0 differences in 64 random
+runs of 20,000 cycles. Run 24c is release 1.2's check with the entry left
+out of a scratch copy of the configuration: it fails on the 136 flops of
+the array, which synthesis renames, as release 1.1's had before the entry
+was written.
+
+So the check needs its random runs to move the registers behind the
+detector's record array, and they do so on release 1.1 and not on release
+1.2. The detector is the same in both. The patch changes only
+``prach_rx_regs.sv`` and ``prach_core_regs.sv``, and of release 1.1's
+cells that release 1.2 keeps, only the 299 that the plan reconnects (274
+counter flops and 25 clock gates) have other connections in its final
+netlist. The outcome
+therefore rests on the random stimulus that the check draws, which reaches
+the detector only through a whole occasion and a configured root. The
+item stays in ``signoff/pending`` as a fault of the command. Release 1.2's
+``make eco-scope`` (``scripts/check_eco_scope.py``) stands in for it beside
+release 1.1's passing comparison: it fails if the patch touches any file
+but the two register blocks, or if any cell of the final netlist differs
+from release 1.1's outside the plan's edits, the input buffers, threshold
+voltage swaps and fill. It passed on run 22's netlists, and failed as it
+should on a copy of run 22's final netlist with one pin of one gate moved
+to another net, and with one of the two register files left off its list.
+
+Runs 25a and 25b: fewer rerouted nets
+-------------------------------------
+
+Sign-off's figure of rerouted nets counts every net whose wires differ from
+the start database, with the nets that the ECO adds and removes. A
+comparison of the NETS sections of run 22's start and final DEF, written by
+the frozen check, splits its 3,876 nets so:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Nets of run 22
+     - Count
+   * - new nets (1,188 cone outputs, 389 input buffer outputs)
+     - 1,577
+   * - nets of removed cells
+     - 784
+   * - start nets whose pins change
+     - 440
+   * - nets routed anew because they crossed a new cell, or by an access pin
+     - 847
+   * - clock nets with the same shapes, written with TAPER
+     - 213
+   * - others that the router ripped up
+     - 15
+
+The first three are the plan's and cannot shrink. The clock nets had kept
+every shape: the router reads them without their non-default rule and
+writes them back without it, so every path of theirs comes out as TAPER.
+The ECO now holds a copy of each such net's wire before routing, and puts
+it back with its rule when the routed wire has the same layers, points and
+vias. The 847 crossing nets were routed anew so that the router would not
+rip them up itself, which had led it to pins without access (DRT-1231) in
+runs 18 and 19, when the clock rule was still on.
+
+Runs 25a and 25b are run 22's ECO with the held clock wires, on 6 threads,
+without the list of four access pins, and with the crossing nets left to
+the router (25a) or only those that cross a new cell on M1 routed anew
+(25b). Both routed with no marker and no DRT-1231, in one try. Their nets,
+counted from the DEF as above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16
+
+   * - Figure
+     - run 22
+     - run 25b
+     - run 25a
+   * - nets in the ECO's list
+     - 2,948
+     - 2,538
+     - 2,017
+   * - markers after iteration 0
+     - not kept
+     - 2,696
+     - 1,797
+   * - clock nets rerouted
+     - 221 (213 unchanged in shape)
+     - 7
+     - 0
+   * - start nets changed beyond the plan's 440
+     - 1,075
+     - 478
+     - 66
+   * - nets rerouted (goal at most 3,256)
+     - 3,876
+     - 3,279
+     - 2,867
+
+Run 25a's way is the ECO's from flow commit 3508dce on. A run killed at the
+router's fifth minute, when three routes side by side ran out of memory,
+is not counted.
+
 What was not done
 -----------------
 
-No whole ``make signoff`` of release 1.2 has run, from an empty build or
-otherwise, so release 1.2 has no release run. The register comparison's
-error of run 22 was not run again alone. The ECO still needs the nets of the
-four pins that stopped runs 18 and 19 routed anew from the start
-(``eco/counters/access_pins.txt``); whether it would route without them,
-now that the clock rule is off, was not tried.
+PENDING_NOT_DONE

@@ -271,6 +271,30 @@ Liberty and is an estimate throughout.
      - 0
      - 0 router markers; deck not run
      - as run 22
+   * - 24
+     - as run 22; release 1.1 on run 17's database
+     - register comparison alone: error on release 1.2 (24a), pass on
+       release 1.1 (24b), fail on 1.2 without the ``[[retimed]]`` entry
+       (24c)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as runs 22 and 17
+   * - 25
+     - as run 22, clock wires held through routing; crossing nets left to
+       the router (25a) or routed anew where they cross on M1 (25b)
+     - ECO route on 6 threads, no access-pin list; no sign-off
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0 router markers in both; nets rerouted (from the DEF) 2,867 (25a)
+       and 3,279 (25b)
+     - as run 22
 
 Records
 -------
@@ -307,4 +331,6 @@ Records
 * ``11-eco-counters.rst``: release 1.2's counter ECO on release 1.1's final
   database, the plan of its changed cones, the router's stops on pins
   without access points and their cause, and the ECO's sign-off (runs 18
-  to 23), with release 1.1 rebuilt once more from an empty build (run 20).
+  to 23), with release 1.1 rebuilt once more from an empty build (run 20),
+  the register comparison's error (run 24) and fewer rerouted nets (run
+  25).
