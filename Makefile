@@ -234,8 +234,13 @@ signoff-run: finish
 	python3 scripts/ir_summary.py build/signoff/prach/ir > build/signoff/ir_worst.txt || status=1; \
 	exit $$status
 
+# The two sign-off runs go one after the other. Side by side with each other
+# and the own checks on this 47 GB machine, the kernel killed release 1.2's
+# for memory (run 26).
 signoff: finish views eco-finish
-	$(MAKE) -k -j4 signoff-run own-checks eco-signoff-run eco-own-checks eco-views
+	status=0; $(MAKE) -k -j3 signoff-run own-checks eco-own-checks || status=1; \
+	$(MAKE) -k -j2 eco-signoff-run eco-views || status=1; \
+	exit $$status
 
 # Worst path of each mode and check and the worst IR drop per rail, excerpted
 # from a sign-off run's reports for the integration notes. It reads the

@@ -425,7 +425,112 @@ Run 25a's way is the ECO's from flow commit 3508dce on. A run killed at the
 router's fifth minute, when three routes side by side ran out of memory,
 is not counted.
 
+Run 26: both releases from an empty build
+------------------------------------------
+
+A clean clone of commit e344c12 built release 1.1 into an empty build
+folder with ``make finish views`` (71 minutes on 15 cores, beside runs 24
+and 25). Its placed, tree, routed and final databases and its final netlist
+are byte for byte run 17's. The clone was then brought to commit 5b1fe18,
+and ``make signoff SIGNOFF_ARGS="--release -j 12"`` took 64 minutes. Release
+1.1's stages were not redone, because the content of their inputs had not
+changed. The ECO's stages took 19 minutes:
+
+.. code-block:: text
+
+   synth: 208 s, exit 0
+   generic: 42 s, exit 0
+   plan: 91 s, exit 0
+   route: 559 s, exit 0
+   finish: 220 s, exit 0
+
+The route on 12 threads gave run 25a's markers in every iteration (1,797,
+243, 181, 0), and the same 2,867 rerouted nets:
+
+.. code-block:: text
+
+   [INFO FLW-0937] 2017 nets to route
+   [INFO FLW-0943] 221 nets routed without their non-default rule
+   [INFO FLW-0948] 221 nets keep their wire with the rule, 0 were rerouted:
+   [INFO FLW-0947] 12 scan input buffers swapped to RVT
+
+Release 1.1's sign-off gave SIGNOFF PASS with 29 checks, every figure equal
+to run 17's but one simulation time. Every own check of both releases
+passed, ``make eco-scope`` among them. Release 1.2's sign-off did not end:
+with both sign-off runs of 12 jobs and the own checks side by side on the
+47 GB machine, the kernel killed its main process at 11 GB.
+
+.. code-block:: text
+
+   Out of memory: Killed process 22046 (python3) total-vm:17101504kB, anon-rss:11097808kB
+
+``make eco-signoff-run SIGNOFF_ARGS="--release -j 12"`` then ran it alone
+on the same build in 31 minutes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL prach_counters (not signed off): 30 passed; failed: rtl; not applicable: antenna, levels, faults
+
+Every check but the register comparison passes, the goals and the record
+check among them. ``make signoff`` now runs the two sign-off
+configurations one after the other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - release 1.1 (run 26)
+     - release 1.2 (run 22)
+     - release 1.2 (run 26)
+   * - setup, SS, func and capture
+     - +19.7 ps
+     - +19.6 ps
+     - +19.7 ps
+   * - setup, SS, shift
+     - +109.7 ps
+     - +106.4 ps
+     - +108.2 ps
+   * - hold, FF, func and capture
+     - +0.7 ps
+     - +0.4 ps
+     - +0.2 ps
+   * - hold, FF, shift
+     - +0.4 ps
+     - -0.9 ps
+     - +0.2 ps
+   * - clk_core insertion and skew at SS
+     - 254.7 to 288.3 ps, 33.7 ps
+     - 255.1 to 288.6 ps, 33.5 ps
+     - 254.9 to 288.4 ps, 33.5 ps
+   * - static IR drop, worst rail
+     - 1.82%
+     - 1.82%
+     - 1.82%
+   * - cells after routing
+     - 98,330
+     - 99,123
+     - 99,123
+   * - nets rerouted
+     - none
+     - 3,876
+     - 2,867
+   * - power at TT
+     - 97.5 mW
+     - 97.4 mW
+     - 97.4 mW
+
+The worst hold path of release 1.2 is now
+``u_occasion_buffer.u_table.write_data[174]`` into the slice 2 macro, a
+clk_rx path at FF, at +0.2 ps in every mode. In run 23, which routed the
+crossing nets anew, the same path read +0.4 ps. It was not traced which of
+the 66 nets that the router ripped up, or which wire left in place, moves
+it.
+
 What was not done
 -----------------
 
-PENDING_NOT_DONE
+The cause of the register comparison's error is not known beyond what runs
+24a to 24c show, since the check's random runs are not ours to read. No
+``make signoff`` has run whole with the two sign-off runs one after the
+other. Release 1.2 is not signed off.

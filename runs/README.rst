@@ -295,6 +295,19 @@ Liberty and is an estimate throughout.
      - 0 router markers in both; nets rerouted (from the DEF) 2,867 (25a)
        and 3,279 (25b)
      - as run 22
+   * - 26
+     - release 1.1 from an empty build (e344c12), then release 1.2's ECO
+       at flow 5b1fe18 as run 25a, on 12 threads
+     - both releases to GDS, views and sign-off with ``--release``: 1.1
+       SIGNOFF PASS; 1.2 30 checks pass, rtl error (tool row)
+     - +19.7 (extracted)
+     - 0
+     - +157.3 (extracted)
+     - +0.2 ps at FF in every mode (1.2); +0.4 ps (1.1)
+     - 0
+     - 0 router markers; deck: no judged item fails
+     - 99,123 cells; 1,577 added, 784 removed, 12 resized, 2,867 nets
+       rerouted (1.2); 1.1's databases identical to run 17's
 
 Records
 -------
@@ -332,5 +345,5 @@ Records
   database, the plan of its changed cones, the router's stops on pins
   without access points and their cause, and the ECO's sign-off (runs 18
   to 23), with release 1.1 rebuilt once more from an empty build (run 20),
-  the register comparison's error (run 24) and fewer rerouted nets (run
-  25).
+  the register comparison's error (run 24), fewer rerouted nets (run 25)
+  and both releases from an empty build (run 26).

@@ -16,12 +16,15 @@ change is a patch in `eco/counters`, applied to a copy of the sources, and
 changed cone into the database, places and routes the new cells with every
 start cell in place, and writes the final database and GDS. Release 1.1's
 RTL and scripts are unchanged, and `make` still rebuilds its database
-byte for byte (run 20). The state of 1.2 is in the section Release 1.2
-below: it is made and checked (run 22), and not signed off.
+byte for byte (runs 20 and 26). Run 26 built both releases from an empty
+build folder: release 1.1 gave SIGNOFF PASS again, and release 1.2 passes
+30 sign-off checks and every own check, but is **not signed off**, because
+the sign-off command's register comparison ends with an error that
+`signoff/pending` lists as a fault of the command (section Release 1.2).
 
 ![Release 1.2](doc/images/final_counters.png)
 
-*Flops of release 1.2's final database (run 22), coloured by unit as
+*Flops of release 1.2's final database (run 26), coloured by unit as
 below, with the ECO's new cells in magenta beside the rx counters (pink,
 north-east) and the core counters (light blue, east).*
 
@@ -63,83 +66,100 @@ stages alone:
 3. `eco-route` (`flow/eco_functional.tcl`) applies the plan, buffers each of
    the 389 start nets that the cones read at its driver, places the new
    cells beside the counters with every start cell locked, routes the nets
-   whose pins changed and those that cross a new cell, swaps the scan input
-   buffers to RVT, and puts the fill back.
-4. `eco-finish` writes the final database, netlist, SPEF and GDS.
+   whose pins changed, swaps the scan input buffers to RVT, and puts the
+   fill back.
+4. `eco-finish` writes the final database, netlist, SPEF and GDS, and
+   `make eco-views` the hand-off views into `build/eco/counters/views/`,
+   as for release 1.1.
+
+In run 26 the five steps took 19 minutes (route 559 s).
 
 Routing only the changed nets first stopped eight times on pins of
 untouched cells without access points (DRT-1231), as 1.1's ECO had on runs
 10 and 16. Read back from the routed database, the clock nets' non-default
 rule made 346 spacing markers at clock wires all over the die, and the
 router ripped up untouched nets around them. The ECO now routes with that
-rule off, and puts it back after, with the nets of the four pins that had
-stopped it routed anew, and routing ends with no marker (record in
-`runs/11-eco-counters.rst`).
+rule off, and puts it back after. Each clock net keeps its own wire with
+the rule where the router left its shapes alone, which was every one in run
+26. Nets that only cross a new cell keep their wires too, and the router
+rips up the few that conflict with a new pin (66 in run 26). Routing ends
+with no marker in its fourth iteration, and the ECO reroutes 2,867 nets
+(record in `runs/11-eco-counters.rst`).
 
 ### Targets of release 1.2
 
-Figures are run 22's: `make eco-counters` on run 17's build of release 1.1
-(flow commit a691419), then `signoff run signoff/prach_counters.toml --record
--j 12` and the own checks on its database. Run 22 was not a whole `make
-signoff` from an empty build.
+Figures are run 26's. A clean clone of commit e344c12 built release 1.1
+into an empty build folder (`make finish views`, 71 minutes). The clone was
+then brought to commit 5b1fe18, whose changes touch only the ECO's scripts,
+the Makefile's view, ECO and sign-off targets, the pending list and
+documents, and `make signoff SIGNOFF_ARGS="--release -j 12"` wrote both
+releases' views, made the ECO and ran both sign-off configurations with
+every own check (64 minutes). Release 1.1's stages were not redone, since
+the content of their inputs is unchanged. In that run
+the kernel killed release 1.2's sign-off for memory, beside 1.1's and the own
+checks, so `make eco-signoff-run SIGNOFF_ARGS="--release -j 12"` ran it again
+alone on the same build (31 minutes). `make signoff` now runs the two
+sign-off configurations one after the other.
 
-| Target | Limit | Measured (run 22) | Source |
+| Target | Limit | Measured (run 26) | Source |
 |---|---|---|---|
 | Function, patched RTL | all 12 runs pass | 18 of 18 items pass, 128 cycles per root | sign-off bench |
 | Function on the netlists | every run passes | 24 of 24 items, patched and final netlists | sign-off gatesim |
 | Coverage | 90% of lines and branches | 98.4% lines, 95.5% branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | sign-off mutants |
-| Counter rules (event in a clearing cycle kept, saturation, neighbours) | proved | proved unbounded (abc pdr) in 25 s | own `make eco-proofs` |
+| Counter rules (event in a clearing cycle kept, saturation, neighbours) | proved | proved unbounded (abc pdr) | own `make eco-proofs` |
 | Final netlist equal to the patched netlist | proved | passes (6 of 6) | sign-off equiv |
-| RTL against the final netlist | every register | **error**: the random runs changed nothing behind `[[retimed]]` (238 registers of the detector) | sign-off rtl |
-| Setup, every mode, SS, FF, TT | WNS >= 0 | +19.6 ps at SS in func and capture; shift +106.4 ps | sign-off slack |
-| Hold, every mode, SS, FF, TT | WNS >= 0 | **-0.9 ps** at FF in shift (`scan_in[2]` to `u_detector.floor_sum[10]`, 1 endpoint); func and capture +0.4 ps at FF | sign-off slack |
-| Insertion, SS late | at most 350 ps | clk_core 255.1 to 288.6 ps, clk_rx 218.5 to 245.3, clk_cfg 178.3 to 186.7, scan_clk in shift 262.9 to 304.6 | own `make eco-clocks-final` |
-| Skew per domain | at most 80 ps | clk_core 33.5 ps, clk_rx 26.8, clk_cfg 8.4, scan_clk in shift 41.7 | own `make eco-clocks-final` |
-| Port registers from the mean | within 25 ps | clk_core -8.8 ps at SS, +8.1 at FF | own `make eco-clocks-final` |
+| RTL against the final netlist | every register | **error**: the random runs change nothing behind `[[retimed]]` (238 registers of the detector), listed as a fault of the command; stand-in passes: the patch touches only the two register blocks, and of release 1.1's cells 97,244 are unchanged, 299 reconnected by the plan, 12 swapped to RVT and 784 removed, with 1,577 added | sign-off rtl; own `make eco-scope` with release 1.1's rtl |
+| Setup, every mode, SS, FF, TT | WNS >= 0 | +19.7 ps at SS in func and capture; shift +108.2 ps | sign-off slack |
+| Hold, every mode, SS, FF, TT | WNS >= 0 | +0.2 ps at FF in every mode (`u_occasion_buffer.u_table.write_data[174]` to the slice 2 macro) | sign-off slack |
+| Insertion, SS late | at most 350 ps | clk_core 254.9 to 288.4 ps, clk_rx 218.3 to 244.5, clk_cfg 178.2 to 186.5, scan_clk in shift 262.6 to 304.4 | own `make eco-clocks-final` |
+| Skew per domain | at most 80 ps | clk_core 33.5 ps, clk_rx 26.3, clk_cfg 8.3, scan_clk in shift 41.7 | own `make eco-clocks-final` |
+| Port registers from the mean | within 25 ps | clk_core -9.0 ps at SS, +8.1 at FF; clk_rx -5.6; clk_cfg +4.8; scan_clk in shift +21.8 | own `make eco-clocks-final` |
 | Clock slew at TT | at most 60 ps | worst 55.4 ps, none over | own `make eco-clocks-final` |
 | Slew, capacitance, fanout | none over | none over | sign-off electrical |
 | Routing, DRC, LVS | clean | no router marker; routing, drc and lvs pass | sign-off |
-| Static IR drop | at most 2.5% | 1.82% (12.76 mV) | sign-off ir |
+| Static IR drop | at most 2.5% | VDD 1.50%, VSS 1.82% (12.76 mV) | sign-off ir |
 | SLVT share | at most 28% | 11.0% (10,884 of 99,123 cells) | own `make eco-cells-final` |
 | Floorplan, utilization at the floorplan | as 1.1 | passes, 53.0% | own `make eco-floorplan-final` |
 | Scan shift, final netlist | every chain | 16 chains, 1,113 shift cycles | own `make eco-scan-final` |
 | OCC pulses | two full-period pulses, no phase under half a period | without delays: 192 of 192 pairs per OCC, every phase at least half the period; with SDF at SS and FF: 192 of 192, no phase under the clean pulse | own `make eco-occ-sim` |
 | No unknown control output after reset | none | none in 4 seeds | own `make eco-xcheck` |
-| Frozen start | pins, pin order, outline, clock tree, placement | all kept; 784 old cone cells removed, as listed | sign-off frozen |
+| Frozen start | pins, pin order, outline, clock tree, placement | all kept; 784 old cone cells removed, as listed; 12 resized | sign-off frozen |
 | Cells added (goal) | at most 3,564 | 1,577 (1,188 cone cells, 389 input buffers) | sign-off goals |
-| Nets rerouted (goal) | at most 3,256 | **3,876** | sign-off goals |
+| Nets rerouted (goal) | at most 3,256 | 2,867 | sign-off goals |
 | Power at the workload | recorded | 97.4 mW at TT (SRAM macros 54.5 mW, an estimate) | sign-off power |
+| Whole sign-off run, `--release` | SIGNOFF PASS | **SIGNOFF FAIL**: 30 checks pass, rtl ends with an error under its pending row | `make eco-signoff-run`, run 26 |
 
+The worst path of each mode and the worst IR drop per rail of run 26 are
+excerpted in the integration notes (section Worst paths and IR drop).
 
 ### Closed and open in release 1.2
 
-Release 1.2 is **not signed off**. Run 22's sign-off passed 27 checks and
-failed three. Two stand in `signoff/pending`, and the third is fixed in run
-23:
+Release 1.2 is **not signed off**. Closed since run 22: the hold miss in
+shift (the scan input buffers in RVT), and the goal on rerouted nets (3,876
+in run 22, 2,867 in run 26, against 3,256), by holding the clock wires
+through routing and leaving nets that only cross a new cell to the router
+(runs 25a and 25b).
 
-- Hold in shift at FF: -0.9 ps from `scan_in[2]` to
-  `u_detector.floor_sum[10]`, the path that had the smallest margin in 1.1
-  (+0.4 ps). The rerouted nets moved the clock arrivals at its two ends by
-  under a picosecond. The ECO now swaps every scan input's port buffer to
-  the RVT cell of the same footprint, which changes no wire (run 23). On
-  run 23's database, sign-off's slack check reads hold +0.4 ps at FF in every
-  mode (in shift on `u_occasion_buffer.u_table.write_data[174]` to the slice 2
-  macro, as in func and capture) and setup unchanged, and electrical,
-  frozen and LVS pass. Those were `--only` checks, not a whole run, so the
-  row is off the pending list but the fix is not yet signed off whole.
-- Nets rerouted: 3,876 against the goal of 3,256 that the plan gave before
-  the ECO ran. The ECO's own list holds 2,948 nets (the plan's 1,628, the
-  input buffers' nets, 927 nets that crossed a new cell and the nets of four
-  pins without access); the router changed the wires of about 930 more
-  while it repaired its markers. The goal stays as derived.
-- The register comparison ended with an error: its random runs changed
-  nothing behind the `[[retimed]]` entry (the detector's record array and
-  238 registers in its cone). Release 1.1's whole runs 15 and 17 passed the
-  same check; the cause was not traced.
+Open:
 
-No whole `make signoff` of release 1.2 from an empty build has been made,
-and the release is not made.
+- The register comparison ends with an error on release 1.2 (runs 22, 24a
+  and 26). Its random runs must move the registers behind the detector's
+  record array, which synthesis renames and `[[retimed]]` lists. They do on
+  release 1.1 (run 24b, same tool), and not on release 1.2, whose detector
+  RTL and cells are the same. The row in `signoff/pending` is a fault of the
+  command (`tool:`), and `make eco-scope` stands in beside release 1.1's
+  passing comparison. It is no proof that the new counter cones equal the
+  patched RTL: that rests on the patched netlist, which the equivalence
+  check, the bench and the gate simulation judge, and on the plan's
+  comparison of the two designs before mapping.
+- Hold has +0.2 ps at FF in every mode, on a clk_rx path into an occasion
+  buffer macro, the smallest margin of the block.
+- `make signoff` was not run again whole after the sign-off runs were put
+  one after the other.
+
+Release 1.2 is commit 5b1fe18's design, with the records of the commits
+after it.
 
 
 ## Release 1.1
@@ -155,7 +175,10 @@ ps). Its routed database and final netlist are byte for byte those of run
 failed only because nothing failed any more under the last pending row.
 That row was removed in commit 3f20952. Every sign-off figure of run 17
 equals run 15's but one simulation time, and the figures below are run
-15's.
+15's. Run 26 built release 1.1 once more from an empty build
+folder, at commit e344c12 and then 5b1fe18 (section Release 1.2), and gave
+SIGNOFF PASS with `--release` (29 checks) and every own check, on placed,
+routed and final databases and a final netlist byte for byte run 17's.
 
 Run 15 is the first whole run with every change made for release 1.0's
 misses (run 12): a buffer on every scan input, the Gray pointer bound kept
@@ -358,11 +381,15 @@ KLayout's Python module (`$PYTHON_EXE`) and Python 3 with NumPy.
 
 ## Release
 
-Release 1.2 is not made yet. Its sign-off configuration,
-`signoff/prach_counters.toml`, includes the same locked limits as 1.1,
-freezes pins, pin order, outline, clock tree and the placement of every
-start cell of 1.1's final database, and bounds the cells added and nets
-rerouted from the plan of the patched synthesis. Release 1.2 waits for one `make signoff SIGNOFF_ARGS="--release -j 12"` from an empty build with SIGNOFF PASS for both configurations.
+Release 1.2 is made from commit 5b1fe18 and is **not signed off**. Its
+sign-off configuration, `signoff/prach_counters.toml`, includes the same
+locked limits as 1.1, freezes pins, pin order, outline, clock tree and the
+placement of every start cell of 1.1's final database, and bounds the cells
+added and nets rerouted from the plan of the patched synthesis. Run 26
+(section Release 1.2) gave SIGNOFF FAIL with `--release` only on the
+register comparison, whose error is listed in `signoff/pending` as a fault
+of the sign-off command. The hand-off views of 1.2 are those that `make
+eco-views` writes from run 26's database.
 
 Release 1.1 is commit 9eb1b61. It holds the RTL, constraints, flow and
 sign-off configuration of commit 3f20952, which differs from run 15's commit
@@ -394,5 +421,5 @@ Release 1.0 was commit 74ebd24, with the design of commit ace022d and run
 | `scripts/` | checks on the placed design, the layout picture, and the generators of the pin map and scan chain tables |
 | `verify/` | OCC netlist simulation and four-state check |
 | `signoff/` | sign-off configurations of release 1.1 (`prach.toml`) and 1.2 (`prach_counters.toml`), and the locked limits |
-| `eco/` | release 1.2's patches, its design description for sign-off, and the pins whose nets its route takes anew |
+| `eco/` | release 1.2's patches and its design description for sign-off |
 | `runs/` | table of runs and a record of each run that decided something |
