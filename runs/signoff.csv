@@ -21,11 +21,11 @@ prach_counters,core_area_um2,31685.5
 prach_counters,die_area_um2,32462.4
 prach_counters,excepted_endpoints,17332
 prach_counters,exceptions,50
-prach_counters,hold_slack_ns,-0.000936
+prach_counters,hold_slack_ns,0.0002
 prach_counters,max_delays_ns,20.1454
 prach_counters,period_ns,0.9042
 prach_counters,power_mw,97.4241
-prach_counters,setup_slack_ns,0.019598
+prach_counters,setup_slack_ns,0.019744
 prach_counters,synth_cells,97004
 prach_counters,timed_endpoints,99247
 prach_counters,wire_length_um,556329
