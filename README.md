@@ -297,8 +297,9 @@ unmatched constraints, illegal macros, unconnected supplies and the FIFO
 pointer bounds, runs `signoff run signoff/prach.toml --early` on it, and
 holds it to the floorplan and scan targets. It took 718 s on a clean clone
 of commit 9eb1b61, 2,146 s on a clean clone of a691419 while two sign-off
-runs and an ECO route ran beside it, and 681 s on a clean clone of 311d587
-with the 1.2 bench, on an idle machine. Coverage
+runs and an ECO route ran beside it, 681 s on a clean clone of 311d587
+with the 1.2 bench, on an idle machine, and 732 s on a clean clone of
+dcf371c beside a sign-off run. Coverage
 (90% of lines and branches) is part of it.
 
 CI also builds the patched copy of release 1.2 (`make eco-bench`) and runs
@@ -312,10 +313,12 @@ hours on 8 to 12 threads; run 15 took 1 h 52 min):
 
 It builds and signs off both releases: release 1.1 from RTL, then the
 counter ECO of release 1.2 on its final database (`make eco-counters`,
-which runs alone on an existing 1.1 build), with `signoff run
-signoff/prach_counters.toml` and the own checks on the ECO's database beside
-release 1.1's (`make eco-own-checks`: scan shift, OCC simulation, four-state
-check of the patched RTL, the counter proof, clocks, cells and floorplan).
+which runs alone on an existing 1.1 build) with its hand-off views (`make
+eco-views`), and runs `signoff run signoff/prach.toml` with the own checks
+of both releases, then `signoff run signoff/prach_counters.toml`. The own
+checks of release 1.2 (`make eco-own-checks`) are the scope of the ECO
+against its plan, scan shift, OCC simulation, the four-state check of the
+patched RTL, the counter proof, clocks, cells and floorplan.
 
 It takes the design from RTL through the clock tree (`make cts`), global
 routing with repair (`make grt`), detailed routing (`make route`), the
