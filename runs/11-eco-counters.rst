@@ -527,10 +527,20 @@ crossing nets anew, the same path read +0.4 ps. It was not traced which of
 the 66 nets that the router ripped up, or which wire left in place, moves
 it.
 
+Run 27: make signoff whole
+--------------------------
+
+With the sign-off runs one after the other, ``make signoff
+SIGNOFF_ARGS="--release -j 12"`` ran whole on run 26's build at commit
+dcf371c in 70 minutes, and no stage was redone. Release 1.1 gave SIGNOFF
+PASS (29 checks), release 1.2 SIGNOFF FAIL with 30 checks passing and the
+register comparison's error, and every own check of both releases passed.
+Release 1.2's figures equal run 26's (setup +19.7 ps, hold +0.2 ps, 2,867
+nets rerouted, IR 1.82%, 97.4 mW).
+
 What was not done
 -----------------
 
 The cause of the register comparison's error is not known beyond what runs
-24a to 24c show, since the check's random runs are not ours to read. No
-``make signoff`` has run whole with the two sign-off runs one after the
-other. Release 1.2 is not signed off.
+24a to 24c show, since the check's random runs are not ours to read.
+Release 1.2 is not signed off.

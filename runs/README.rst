@@ -308,6 +308,17 @@ Liberty and is an estimate throughout.
      - 0 router markers; deck: no judged item fails
      - 99,123 cells; 1,577 added, 784 removed, 12 resized, 2,867 nets
        rerouted (1.2); 1.1's databases identical to run 17's
+   * - 27
+     - as run 26, at dcf371c
+     - ``make signoff`` whole on run 26's build, sign-off runs one after the
+       other: 1.1 SIGNOFF PASS; 1.2 30 checks pass, rtl error
+     - +19.7 (extracted)
+     - 0
+     - +157.3 (extracted)
+     - +0.2 ps at FF (1.2); +0.4 ps (1.1)
+     - 0
+     - as run 26
+     - as run 26
 
 Records
 -------
@@ -346,4 +357,4 @@ Records
   without access points and their cause, and the ECO's sign-off (runs 18
   to 23), with release 1.1 rebuilt once more from an empty build (run 20),
   the register comparison's error (run 24), fewer rerouted nets (run 25)
-  and both releases from an empty build (run 26).
+  and both releases from an empty build (runs 26 and 27).

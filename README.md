@@ -99,7 +99,10 @@ the content of their inputs is unchanged. In that run
 the kernel killed release 1.2's sign-off for memory, beside 1.1's and the own
 checks, so `make eco-signoff-run SIGNOFF_ARGS="--release -j 12"` ran it again
 alone on the same build (31 minutes). `make signoff` now runs the two
-sign-off configurations one after the other.
+sign-off configurations one after the other, and run 27 ran it whole on the
+same build at commit dcf371c in 70 minutes: release 1.1 SIGNOFF PASS,
+release 1.2 SIGNOFF FAIL on the register comparison alone with the same
+figures as run 26, and every own check passing.
 
 | Target | Limit | Measured (run 26) | Source |
 |---|---|---|---|
@@ -128,7 +131,7 @@ sign-off configurations one after the other.
 | Cells added (goal) | at most 3,564 | 1,577 (1,188 cone cells, 389 input buffers) | sign-off goals |
 | Nets rerouted (goal) | at most 3,256 | 2,867 | sign-off goals |
 | Power at the workload | recorded | 97.4 mW at TT (SRAM macros 54.5 mW, an estimate) | sign-off power |
-| Whole sign-off run, `--release` | SIGNOFF PASS | **SIGNOFF FAIL**: 30 checks pass, rtl ends with an error under its pending row | `make eco-signoff-run`, run 26 |
+| Whole sign-off run, `--release` | SIGNOFF PASS | **SIGNOFF FAIL**: 30 checks pass, rtl ends with an error under its pending row | `make eco-signoff-run`, run 26; `make signoff`, run 27 |
 
 The worst path of each mode and the worst IR drop per rail of run 26 are
 excerpted in the integration notes (section Worst paths and IR drop).
@@ -155,8 +158,6 @@ Open:
   comparison of the two designs before mapping.
 - Hold has +0.2 ps at FF in every mode, on a clk_rx path into an occasion
   buffer macro, the smallest margin of the block.
-- `make signoff` was not run again whole after the sign-off runs were put
-  one after the other.
 
 Release 1.2 is commit 5b1fe18's design, with the records of the commits
 after it.
