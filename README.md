@@ -146,8 +146,8 @@ through routing and leaving nets that only cross a new cell to the router
 
 Open:
 
-- The register comparison ends with an error on release 1.2 (runs 22, 24a
-  and 26). Its random runs must move the registers behind the detector's
+- The register comparison ends with an error on release 1.2 (runs 22, 24a,
+  26 and 27). Its random runs must move the registers behind the detector's
   record array, which synthesis renames and `[[retimed]]` lists. They do on
   release 1.1 (run 24b, same tool), and not on release 1.2, whose detector
   RTL and cells are the same. The row in `signoff/pending` is a fault of the
