@@ -36,7 +36,8 @@ Stream input (north, clk_rx)
    * - ``rx_axis_tkeep``
      - in
      - 16
-     - all ones except on the last beat, where it is contiguous from bit 0
+     - all ones except on the last beat, where it is contiguous from bit 0,
+       with at least bit 0 set
    * - ``rx_axis_tvalid``
      - in
      - 1
@@ -85,9 +86,10 @@ Reports (south, clk_core)
 
 A report moves in every cycle in which ``rpt_valid`` and ``rpt_ready`` are
 both high. While ``rpt_valid`` is high and ``rpt_ready`` is low, ``rpt_data``
-holds. ``rpt_valid`` never waits for ``rpt_ready``, and ``rpt_ready`` may
-stay low for any time. Reports are then dropped only as the
-reservation rule below allows. Both directions have 360 ps of external delay.
+holds. ``rpt_valid`` never waits for ``rpt_ready``. While ``rpt_ready`` stays
+high, no report is dropped. ``rpt_ready`` may stay low for any time, and
+reports are then dropped only as the reservation rule below allows. Both
+directions have 360 ps of external delay.
 
 Register port (south, clk_cfg)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -326,7 +328,8 @@ counter write with ``cfg_err`` at 1, leaving the counter unchanged.
      - ``PHASE[p]``
      - WO
      - clk_core
-     - 31:16 cos, 15:0 sin, written into both lanes' tables (p = 0 .. 255)
+     - 31:16 cos, 15:0 sin, written into both lanes' tables (p = 0 .. 255).
+       Both values must lie within -32767 .. 32767.
 
 .. list-table::
    :header-rows: 1
@@ -359,7 +362,8 @@ counter write with ``cfg_err`` at 1, leaving the counter unchanged.
      - PRB whose index falls outside 0 .. 11
    * - 0x127
      - overflow PRBs
-     - PRB that found no block, or arrived while the rx side was in clear
+     - PRB in range that found no block, or arrived while the rx side was in
+       clear
    * - 0x128
      - occasions complete
      - occasion whose twelfth PRB arrived
@@ -468,7 +472,7 @@ and the testbench must accept both.
      - Opens a new occasion with the same key, which needs all twelve PRBs
        again. Whether a PRB arriving close to the return or the ageing finds
        the old block is free.
-   * - Filling occasion reaching ``AGE_LIMIT``
+   * - Filling occasion with an age of at least ``AGE_LIMIT``
      - Freed and counted as aged. Its PRBs are lost. The time is fixed only
        within one tick (256 clk_rx cycles).
    * - Occasion of a stream whose root_count is 0
@@ -504,13 +508,16 @@ and the testbench must accept both.
 Resets
 ~~~~~~
 
-No port accepts a transfer while the logic behind it is in reset. A reset
-takes effect three cycles of its clock after the pin falls, and a transfer in
-those cycles completes normally. The minimum lengths are 16 clk_rx cycles for
+No port accepts a transfer while the logic behind it is in reset. The logic
+behind a port is cleared on the fourth edge of its clock after the pin falls
+(the fifth if the fall meets an edge), and a transfer on an edge before that
+completes normally. ``rpt_valid`` and ``cfg_ack`` are low after the clearing
+edge. A report that ``rpt_valid`` still shows at that edge moves if
+``rpt_ready`` is high. The minimum lengths are 16 clk_rx cycles for
 ``rst_rx_n``, 16 clk_core cycles for ``rst_core_n`` and 4 clk_cfg cycles for
 ``rst_cfg_n``. At power-up ``rst_cfg_n`` must be held for 6 clk_cfg cycles,
-because the clk_cfg switch passes its first edge on the third edge of its
-source.
+because the clk_cfg switch passes its first edge by the third edge of its
+source at the latest.
 
 .. list-table::
    :header-rows: 1
@@ -527,7 +534,8 @@ source.
      - Both sides clear. Every filling and waiting occasion is lost and
        nothing is counted for it. A root still reading the buffer sends an
        aborted summary (kind 11) and no detections. A root that had finished
-       reading completes normally.
+       reading completes normally. The roots of the running occasion that have
+       not started send nothing.
    * - Reports during ``rst_core_n``
      - ``rpt_valid`` is low and the queue is emptied, so queued reports are
        lost. ``rpt_ready`` is ignored.

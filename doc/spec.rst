@@ -85,9 +85,9 @@ At ``LANES = 2`` the pipeline depths are as follows. The correlator's first
 sample reaches the IFFT 8 cycles after a job starts, the IFFT's first output
 follows 145 cycles later, and the detector pushes the summary 266 cycles after
 that, so the summary enters the queue 419 cycles after its job starts. The
-last occasion-buffer read of a root is 68 cycles after its start, and the
-block goes back two cycles after the last root's last read. At ``LANES = 1``
-the IFFT takes 273 cycles and the detector 521.
+last occasion-buffer read of a root is 68 cycles after its start (133 at
+``LANES = 1``), and the block goes back two cycles after the last root's last
+read. At ``LANES = 1`` the IFFT takes 273 cycles and the detector 521.
 
 Arithmetic
 ----------
@@ -195,8 +195,9 @@ Transform
 
 The IFFT is defined by its flow graph. Any architecture that computes exactly
 these nodes is correct. Input X is z in natural order, 256 complex values with
-16-bit parts. For each pair of stages p = 0 .. 3, with M = 256 >> 2p, every
-block of M consecutive elements goes through four steps:
+16-bit parts, X[k] = z(k) for k = 0 .. 138 and 0 for k = 139 .. 255. For each
+pair of stages p = 0 .. 3, with M = 256 >> 2p, every block of M consecutive
+elements goes through four steps:
 
 1. BF-I. For n = 0 .. M/2 - 1, with a = X[n] and b = X[n + M/2], set
    X[n] = hv(a + b) and X[n + M/2] = hv(a - b).
@@ -254,9 +255,11 @@ Fronthaul format
 Frames follow the O-RAN Control, User and Synchronization Plane Specification
 (O-RAN.WG4.CUS), clauses on the eCPRI transport header and the U-plane message
 format, carried directly over Ethernet. Byte i of a beat is
-``rx_axis_tdata[8i+7:8i]``. Every beat but the last has ``tkeep`` all ones, and
-the last beat's ``tkeep`` is contiguous from byte 0. ``tvalid`` can drop
-inside a frame, and ``tlast`` ends it. There is no back-pressure.
+``rx_axis_tdata[8i+7:8i]``. Fields of more than one byte are in network byte
+order, most significant byte first. Every beat but the last has ``tkeep`` all
+ones, and the last beat's ``tkeep`` is contiguous from bit 0, with at least
+bit 0 set. ``tvalid`` can drop inside a frame, and ``tlast`` ends it. There
+is no back-pressure.
 
 .. list-table::
    :header-rows: 1
@@ -275,7 +278,8 @@ inside a frame, and ``tlast`` ends it. There is no back-pressure.
    * - eCPRI common header
      - E .. E+3
      - revision (byte E, bits 7:4) must be 1, concatenation (bit 0) must be 0,
-       message type (byte E+1) must be 0. Payload size is ignored.
+       message type (byte E+1) must be 0. Bits 3:1 of byte E and the payload
+       size are ignored.
    * - eAxC ID
      - E+4 .. E+5
      - selects the lowest enabled stream whose ``STREAM_ID`` matches
@@ -294,15 +298,17 @@ inside a frame, and ``tlast`` ends it. There is no back-pressure.
        to the symbol, modulo 64, for this section and the ones after it.
    * - PRB
      - 28 bytes
-     - udCompParam (exponent in bits 3:0), then 216 bits, most significant
-       first: I and Q of RE 0, then RE 1, up to RE 11, 9 bits each
+     - udCompParam (exponent in bits 3:0, bits 7:4 ignored), then 216 bits,
+       most significant first: I and Q of RE 0, then RE 1, up to RE 11, 9
+       bits each
 
 E is 14 without a VLAN tag and 18 with one. Sections follow from E+12 until
 the end of the frame. Block floating point follows the annex on compression
 methods of the same O-RAN specification.
 
 The ingress drops what it cannot use and counts the reason once per frame.
-The first reason found in byte order decides the counter.
+The first reason found in byte order decides the counter, and a bad ``tkeep``
+counts as found at the first byte of its beat.
 
 .. list-table::
    :header-rows: 1
@@ -327,7 +333,10 @@ The first reason found in byte order decides the counter.
      - bad header
      - this section and the rest of the frame
    * - Frame ends inside a header, inside a PRB, or before the last section's
-       PRBs are all in
+       PRBs are all in. A frame may end right after the application header (no
+       section) or right after a section's last PRB. A field cut by the end of
+       the frame counts as truncated, even where the bytes that did arrive
+       already break another rule.
      - bad header
      - the partial item
    * - A beat with a ``tkeep`` pattern other than above
@@ -365,13 +374,13 @@ The rx side handles every PRB with these steps, in order:
 
 Blocks that never complete are freed by ageing. A prescaler ticks every 256
 clk_rx cycles, and every filling block's 8-bit age counts the ticks, saturating.
-When the age reaches ``AGE_LIMIT`` the block is freed and counted as aged. So a
-block ages between (AGE_LIMIT - 1) 256 + 2 and AGE_LIMIT 256 + 1 cycles after
-it was allocated, depending on the prescaler's phase. The free can come one
-cycle later for each lower-numbered block that expires in the same cycle and
-for each PRB written into the block in that cycle, so tests should not place a
-PRB within a few cycles of the expiry. ``AGE_LIMIT = 0`` turns
-ageing off. Complete blocks never age.
+When the age is at least ``AGE_LIMIT`` the block is freed and counted as aged.
+So a block ages between (AGE_LIMIT - 1) 256 + 2 and AGE_LIMIT 256 + 1 cycles
+after it was allocated, depending on the prescaler's phase. The free can come
+one cycle later for each lower-numbered block that expires in the same cycle
+and for each PRB written into the block in that cycle, so tests should not
+place a PRB within a few cycles of the expiry. ``AGE_LIMIT = 0`` turns ageing
+off. Complete blocks never age.
 
 The core side returns a block through the return FIFO as soon as its last root
 has made its last read, not when that root's reports leave. Both FIFOs are 16
@@ -385,8 +394,8 @@ Clear after a reset
 A reset of clk_rx or of clk_core clears the whole buffer state on both sides,
 including both FIFOs, and both sides stay clear until each side has seen the
 other in clear. Only then do both leave clear, with empty FIFOs. While the rx
-side is clear, every PRB is dropped and counted as overflow. While the core
-side is clear, the scheduler takes no descriptor, a root that has not finished
+side is clear, every PRB in range is dropped and counted as overflow. While
+the core side is clear, the scheduler takes no descriptor, a root that has not finished
 reading the buffer is aborted, and a root that has finished reading completes
 normally. ``STATUS`` bit 1 shows the core side in clear.
 
@@ -451,6 +460,9 @@ table entry (start + r) mod 64. A job starts only when all of these hold:
 * the previous job started at least 128 cycles earlier,
 * the report queue has an entry that is neither occupied nor reserved,
 * no phase-table write is pending.
+
+With the pipeline idle and ``run`` at 1, an occasion's first job starts within
+20 clk_core cycles of its last beat at the port.
 
 A phase-table write is refused, with ``cfg_err``, while any job is between its
 start and its last phase-table read. An accepted write holds off the next job
@@ -605,9 +617,10 @@ Resets
 
 Each domain has its own active-low reset pin. ``prach_reset_sync`` takes three
 cycles of its clock to pass both the assertion and the release, and the logic
-uses the synchronized reset synchronously. A transfer at a port in the three
-cycles after the pin falls completes normally, and no port accepts a transfer
-while its domain is in reset.
+uses the synchronized reset synchronously. The logic behind a port is cleared
+on the fourth edge of its clock after the pin falls (the fifth if the fall
+meets an edge), and a transfer on an edge before that completes normally. No
+port accepts a transfer while its domain is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -641,12 +654,13 @@ leaves twelve cycles of margin. Nothing else needs the reset held. The buffer cl
 by themselves after the release, and the testbench applies every reset at
 exactly these minimum lengths.
 
-At power-up the clocks behind the OCCs and the clk_cfg switch start only on
-the third edge of their source, because the switch's own mode synchronizer
-must settle first. The power-up reset must therefore be held for the minimum
-length counted from the third clock edge, which is 6 clk_cfg cycles (48 ns)
-for ``rst_cfg_n`` from the first clk_cfg edge. The four-state simulation
-checks the outputs from the synchronized release on.
+At power-up the clocks behind the OCCs and the clk_cfg switch start by the
+third edge of their source at the latest, because each gate's mode
+synchronizer starts in its power-up state and can hold the gate shut for two
+edges. The power-up reset must therefore be held for the minimum length
+counted from the third clock edge, which is 6 clk_cfg cycles (48 ns) for
+``rst_cfg_n`` from the first clk_cfg edge. The four-state simulation checks
+the outputs from the synchronized release on.
 
 Test modes
 ~~~~~~~~~~
@@ -741,8 +755,7 @@ Bands
 
 The floorplan follows the data from north to south.
 
-1. North band, with the ``rx_axis`` pins on M5 and M7, the ingress and the rx
-   OCC.
+1. North band, with the ``rx_axis`` pins on M5, the ingress and the rx OCC.
 2. The four occasion buffer macros, in two facing pairs that share one pin
    channel each. The ingress writes from above and the correlator reads from
    below. The band is 33.6 um high.
@@ -774,14 +787,15 @@ Power grid and bump sites
 
 The grid has rails on M1 and M2, M5 straps 0.12 um wide at a 5.4 um pitch
 (also over the macros, joining their M4 supply pins), and a mesh of 1.6 um
-straps on M8 (horizontal) and M9 (vertical) at a 10.8 um pitch, VSS and VDD
-3.8 um apart. The block's supply comes from flip-chip bumps above the core: a
-checkerboard of sites at a 25 um pitch, centred on the die, VDD and VSS
-alternating, so that each rail's bumps stand 50 um apart along a row or column
-and 35 um apart on the diagonal. Each pad is 16 um wide and lands on the
-rail's M9 straps beneath it. These sites are the only feed points for the
-static IR drop, which must stay within 2.5% of the supply on each rail at TT
-with the workload's power and the macro powers of the memory table.
+straps on M8 (horizontal) at a 10.8 um pitch with VSS and VDD 3.8 um apart,
+and M9 (vertical) at a 5.4 um pitch with 1.1 um between them. The block's
+supply comes from flip-chip bumps above the core: a checkerboard of sites at a
+25 um pitch, centred on the die, VDD and VSS alternating, so that each rail's
+bumps stand 50 um apart along a row or column and 35 um apart on the diagonal.
+Each pad is 16 um wide and lands on the rail's M9 straps beneath it. These
+sites are the only feed points for the static IR drop, which must stay within
+2.5% of the supply on each rail at TT with the workload's power and the macro
+powers of the memory table.
 
 Clock trees
 ~~~~~~~~~~~
