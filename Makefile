@@ -16,7 +16,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
   WORK_HOME=$(CURDIR)/$(BUILD) RTL_FILE_LIST=$(RTL_FILE_LIST) DONT_USE_CELLS="$(DONT_USE)"
-STAGE = python3 flow/stage.py
+STAGE = python3 flow/stage.py --stamps $(BUILD)/stamps
 
 RTL_FILES := $(shell sed -e 's@//.*@@' -e 's/\#.*//' $(RTL_FILE_LIST))
 CONSTRAINTS = $(wildcard constraints/*.sdc) flow/prach_flow.sdc
@@ -74,9 +74,11 @@ picture: place
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(REPORTS)/placement.txt doc/images/placed.png
 
 # README picture of the final routed database
+FINAL_PICTURE ?= doc/images/final.png
+
 picture-final: finish
 	PLACED_ODB=$(FINAL) PLACEMENT_TXT=$(REPORTS)/placement_final.txt openroad -no_splash -exit scripts/dump_placement.tcl
-	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(REPORTS)/placement_final.txt doc/images/final.png
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(REPORTS)/placement_final.txt $(FINAL_PICTURE)
 
 # Clock tree, from the global placement through resize and detailed placement
 CTS_INPUTS = $(BUILD)/stamps/place.sha256 flow/pre_cts.tcl flow/post_cts.tcl flow/hold_cells.tcl flow/config.mk flow/route.mk
@@ -175,15 +177,18 @@ bumps: floorplan
 	BUMP_ODB=$(RESULTS)/2_floorplan.odb openroad -no_splash -exit scripts/bump_sources.tcl > signoff/prach.bumps.toml
 
 # The project's own checks on the routed design
-OWN_CHECKS = scan-final occ-sim xcheck proofs clocks-final cells-final floorplan-final
+OWN_CHECKS = scan-final occ-sim xcheck proofs clocks-final scan-enable-final cells-final floorplan-final
+
+# Checks of another build (release 1.3's) write under their own VERIFY folder
+VERIFY ?= build/verify
 
 scan-final: finish
-	BUILD_DIR=$(CURDIR)/build/verify_scan_final verify/scan/run.sh $(FINAL)
+	BUILD_DIR=$(CURDIR)/$(VERIFY)/scan_final verify/scan/run.sh $(FINAL)
 
 # OCC simulation on a final database, by default this build's. OCC_RESULTS
 # and OCC_OUT take another one, for example the ECO's, and its own folder.
 OCC_RESULTS ?= $(RESULTS)
-OCC_OUT ?= build/verify/occ_final
+OCC_OUT ?= $(VERIFY)/occ_final
 
 occ-sim: finish
 	rm -rf $(OCC_OUT) && mkdir -p $(OCC_OUT)
@@ -195,14 +200,36 @@ occ-sim: finish
 	BUILD_DIR=$(abspath $(OCC_OUT)) verify/occ/run.sh $(OCC_RESULTS)/6_final.v
 
 xcheck:
-	verify/xcheck/run.sh
+	FILE_LIST=$(CURDIR)/$(RTL_FILE_LIST) BUILD_DIR=$(CURDIR)/$(VERIFY)/xcheck verify/xcheck/run.sh
 
 # Formal checks that cover surviving mutants (about 13 minutes, one thread)
+RTL_DIR = $(patsubst %/,%,$(dir $(RTL_FILE_LIST)))
+
 proofs:
-	verify/proofs/run.sh
+	RTL_DIR=$(RTL_DIR) BUILD_DIR=$(CURDIR)/$(VERIFY)/proofs verify/proofs/run.sh
+
+# Counter rules of releases 1.2 and 1.3, on a patched copy's register blocks
+counter-proofs:
+	COUNTER_RTL="$(RTL_DIR)/prach_rx_regs.sv $(RTL_DIR)/prach_core_regs.sv" BUILD_DIR=$(CURDIR)/$(VERIFY)/proofs \
+	  verify/proofs/run.sh counters
 
 clocks-final: $(if $(CLOCKS_OWN),finish)
 	$(call clock_checks,clocks_final,$(CLOCKS_RESULTS)/6_final.odb,$(CLOCKS_RESULTS)/6_final.spef,$(CLOCKS_REPORT))
+
+# Fall of scan_en at every scan enable and clock gate test enable against the
+# OCC launch pulse, in capture at the slow corner. Another build's final
+# database can be checked with SCAN_ENABLE_RESULTS set to its results folder.
+# The report must end with a PASS line, so a session that stops early fails.
+SCAN_ENABLE_RESULTS ?= $(RESULTS)
+SCAN_ENABLE_REPORT ?= $(REPORTS)/scan_enable_final.txt
+SCAN_ENABLE_OWN = $(filter $(RESULTS),$(SCAN_ENABLE_RESULTS))
+
+scan-enable-final: $(if $(SCAN_ENABLE_OWN),finish)
+	mkdir -p $(dir $(SCAN_ENABLE_REPORT)) && rm -f $(SCAN_ENABLE_REPORT)
+	$(ORFS) NUM_CORES=4 run RUN_SCRIPT=scripts/check_scan_enable.tcl RUN_LOG_NAME_STEM=scan_enable_final \
+	  CHECK_ODB=$(SCAN_ENABLE_RESULTS)/6_final.odb CHECK_SPEF=$(SCAN_ENABLE_RESULTS)/6_final.spef \
+	  CHECK_REPORT=$(SCAN_ENABLE_REPORT)
+	tail -n 1 $(SCAN_ENABLE_REPORT) | grep -qx PASS
 
 cells-final: finish
 	CHECK_ODB=$(FINAL) openroad -no_splash -exit scripts/check_cells.tcl
@@ -213,7 +240,7 @@ floorplan-final: finish
 
 own-checks: $(OWN_CHECKS)
 
-.PHONY: proofs
+.PHONY: proofs counter-proofs
 
 # Scan chain table of doc/scan.rst, traced again on the final database and
 # compared with the committed one. SCAN_RUN is the run that the table names.
@@ -235,11 +262,11 @@ signoff-run: finish
 	exit $$status
 
 # The two sign-off runs go one after the other. Side by side with each other
-# and the own checks on this 47 GB machine, the kernel killed release 1.2's
-# for memory (run 26).
-signoff: finish views eco-finish
-	status=0; $(MAKE) -k -j3 signoff-run own-checks eco-own-checks || status=1; \
-	$(MAKE) -k -j2 eco-signoff-run eco-views || status=1; \
+# and the own checks on this 47 GB machine, the kernel killed one for memory
+# (run 26).
+signoff: finish views fixes-finish
+	status=0; $(MAKE) -k -j3 signoff-run own-checks fixes-own-checks || status=1; \
+	$(MAKE) -k -j2 fixes-signoff-run fixes-views || status=1; \
 	exit $$status
 
 # Worst path of each mode and check and the worst IR drop per rail, excerpted
@@ -257,153 +284,61 @@ report-excerpts:
 bench:
 	signoff run signoff/prach.toml --only lock,design,bench,coverage,mutants
 
-# The bench of release 1.2 on the patched copy, with its coverage
-eco-bench: eco-source
-	signoff run signoff/prach_counters.toml --only lock,design,bench,coverage --out build/signoff/prach_counters_bench
+SIGNOFF_CONFIG ?= signoff/prach.toml
 
 signoff-early: place
-	signoff run signoff/prach.toml --early $(PLACED)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED) --out $(BUILD)/signoff_early
 
-# What CI runs on every landing. The bench runs beside the flow, and the
-# checks on the placed design run side by side.
+# What CI runs on every landing: both releases' benches beside both flows up
+# to placement, then the checks on each placed design side by side.
 ci:
-	$(MAKE) -j3 bench eco-bench place
-	$(MAKE) -j6 check-constraints signoff-early check-floorplan
+	$(MAKE) -j4 bench fixes-bench place fixes-place
+	$(MAKE) -j6 check-constraints signoff-early check-floorplan fixes-placed-checks
 
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/stamps
 
-# Release 1.2: saturating counters, a functional ECO on release 1.1's final
-# database. The patches of eco/counters apply to a copy of the sources; the
-# frozen design above stays as it is.
-ECO_DIR = build/eco/counters
-ECO_BUILD = $(ECO_DIR)/flow
-ECO_RESULTS = $(ECO_BUILD)/results/asap7/prach/base
-ECO_PATCHES = $(sort $(wildcard eco/counters/*.patch))
-ECO_COPY = rtl tb model tests
+# Release 1.3: release 1.2's function with four RTL mends, laid out afresh.
+# The patches of eco/counters and then eco/fixes apply to a copy of the
+# sources, and the copy runs through the frozen design's own flow in a build
+# folder of its own. Release 1.1 above stays as it is.
+FIXES_DIR = build/fixes
+FIXES_BUILD = $(FIXES_DIR)/flow
+FIXES_RESULTS = $(FIXES_BUILD)/results/asap7/prach/base
+FIXES_PATCHES = $(sort $(wildcard eco/counters/*.patch)) $(sort $(wildcard eco/fixes/*.patch))
+FIXES_COPY = rtl tb model tests
+FIXES_MAKE = $(MAKE) --no-print-directory BUILD=$(FIXES_BUILD) RTL_FILE_LIST=$(FIXES_DIR)/rtl/files.f \
+  VERIFY=$(FIXES_DIR)/verify SIGNOFF_CONFIG=signoff/prach_fixes.toml FINAL_PICTURE=doc/images/final_fixes.png
 
-eco-source: $(ECO_DIR)/stamp
+fixes-source: $(FIXES_DIR)/stamp
 
-$(ECO_DIR)/stamp: $(ECO_PATCHES) $(shell git ls-files $(ECO_COPY) 2>/dev/null)
-	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/model $(ECO_DIR)/tests
-	mkdir -p $(ECO_DIR)
-	cp -r $(ECO_COPY) $(ECO_DIR)/
-	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_DIR) -p1 < $$patch || exit 1; done
-	sed -i 's@^rtl/@$(ECO_DIR)/rtl/@' $(ECO_DIR)/rtl/files.f
+$(FIXES_DIR)/stamp: $(FIXES_PATCHES) $(shell git ls-files $(FIXES_COPY) 2>/dev/null)
+	rm -rf $(addprefix $(FIXES_DIR)/,$(FIXES_COPY))
+	mkdir -p $(FIXES_DIR)
+	cp -r $(FIXES_COPY) $(FIXES_DIR)/
+	for patch in $(FIXES_PATCHES); do patch -s -d $(FIXES_DIR) -p1 < $$patch || exit 1; done
+	sed -i 's@^rtl/@$(FIXES_DIR)/rtl/@' $(FIXES_DIR)/rtl/files.f
 	touch $@
 
-ECO_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-  WORK_HOME=$(CURDIR)/$(ECO_BUILD) RTL_FILE_LIST=$(ECO_DIR)/rtl/files.f DONT_USE_CELLS="$(DONT_USE)"
-ECO_STAGE = python3 flow/stage.py --stamps $(ECO_BUILD)/stamps
+# The bench of release 1.3 on the patched copy, with its coverage and mutants
+fixes-bench: fixes-source
+	signoff run signoff/prach_fixes.toml --only lock,design,bench,coverage,mutants --out build/signoff/prach_fixes_bench
 
-# The patched RTL through the frozen design's own synthesis
-eco-synth: eco-source
-	$(ECO_STAGE) synth --key "$(DONT_USE)" --inputs $(ECO_DIR)/rtl/files.f $$(cat $(ECO_DIR)/rtl/files.f) $(CONSTRAINTS) \
-	  flow/synth.mk flow/synth.tcl --outputs $(ECO_RESULTS)/1_2_yosys.v -- $(ECO_ORFS) clean_synth synth
+# The flow's stages, checks and views of release 1.3, by the same rules
+fixes-place fixes-finish fixes-views fixes-picture-final: fixes-%: fixes-source
+	$(FIXES_MAKE) $*
 
-# Both netlists before technology mapping, for the comparison of cones
-ECO_GENERIC = $(ECO_DIR)/plan
-eco-generic: eco-synth
-	mkdir -p $(ECO_GENERIC)
-	$(ECO_STAGE) generic --key "$(DONT_USE)" --inputs $(RESULTS)/1_1_yosys_canonicalize.rtlil \
-	  $(ECO_RESULTS)/1_1_yosys_canonicalize.rtlil flow/eco_generic.tcl flow/synth.mk \
-	  --outputs $(ECO_GENERIC)/old_generic.json $(ECO_GENERIC)/new_generic.json -- $(MAKE) --no-print-directory eco-generic-run
+fixes-placed-checks: fixes-source
+	$(FIXES_MAKE) -j3 check-constraints signoff-early check-floorplan
 
-eco-generic-run:
-	$(ORFS) run-yosys RUN_YOSYS_ARGS="-q -c flow/eco_generic.tcl" \
-	  ECO_GENERIC_IN=$(CURDIR)/$(RESULTS)/1_1_yosys_canonicalize.rtlil ECO_GENERIC_OUT=$(CURDIR)/$(ECO_GENERIC)/old_generic.json & \
-	old=$$!; \
-	$(ECO_ORFS) run-yosys RUN_YOSYS_ARGS="-q -c flow/eco_generic.tcl" \
-	  ECO_GENERIC_IN=$(CURDIR)/$(ECO_RESULTS)/1_1_yosys_canonicalize.rtlil ECO_GENERIC_OUT=$(CURDIR)/$(ECO_GENERIC)/new_generic.json; \
-	status=$$?; wait $$old && exit $$status
+fixes-own-checks: fixes-source
+	$(FIXES_MAKE) -k -j4 own-checks counter-proofs
 
-# The plan: changed cones of the patched netlist against the start database
-ECO_START = $(RESULTS)
-ECO_PLAN = $(ECO_DIR)/plan/edits.tcl
-ECO_SUMMARY = $(ECO_DIR)/plan/summary.json
-
-eco-plan: eco-generic
-	test -f $(ECO_START)/6_final.odb || { echo "no start database $(ECO_START)/6_final.odb: run make finish"; exit 1; }
-	$(ECO_STAGE) plan --inputs $(ECO_GENERIC)/old_generic.json $(ECO_GENERIC)/new_generic.json $(ECO_RESULTS)/1_2_yosys.v \
-	  $(ECO_START)/6_final.v $(ECO_START)/1_2_yosys.v flow/eco_cones.py \
-	  --outputs $(ECO_PLAN) $(ECO_SUMMARY) $(ECO_DIR)/plan/removed.toml $(ECO_DIR)/plan/prach_patched.v -- \
-	  python3 flow/eco_cones.py --old-generic $(ECO_GENERIC)/old_generic.json --new-generic $(ECO_GENERIC)/new_generic.json \
-	    --new $(ECO_RESULTS)/1_2_yosys.v --final $(ECO_START)/6_final.v --prefix eco_counters \
-	    --tcl $(ECO_PLAN) --summary $(ECO_SUMMARY) --frozen $(ECO_DIR)/plan/removed.toml \
-	    --old-synth $(ECO_START)/1_2_yosys.v --patched $(ECO_DIR)/plan/prach_patched.v
-
-# The edits, placement and routing on the start database. A try that stops
-# on a pin without access (DRT-1231) is made again with that pin's net also
-# routed anew, six tries at most.
-ECO_FINAL = $(ECO_RESULTS)/6_final.odb
-ECO_EXTRA = $(ECO_DIR)/plan/access_nets.txt
-
-eco-route: eco-plan
-	$(ECO_STAGE) route --inputs $(ECO_PLAN) $(ECO_START)/6_final.odb flow/eco_functional.tcl flow/eco_route.sh \
-	  --outputs $(ECO_RESULTS)/6_1_fill.odb -- env ECO_ORFS='$(ECO_ORFS)' sh flow/eco_route.sh $(ECO_START) $(ECO_RESULTS) $(ECO_PLAN) $(ECO_EXTRA)
-
-# Final report, netlist, SPEF and GDS of the ECO's database
-ECO_FINAL = $(ECO_RESULTS)/6_final.odb
-
-eco-finish: eco-route
-	$(ECO_STAGE) finish --inputs $(ECO_BUILD)/stamps/route.sha256 --outputs $(ECO_FINAL) $(ECO_RESULTS)/6_final.gds -- \
-	  $(ECO_ORFS) do-6_final.sdc do-6_report do-gds
-
-# The ECO alone, on an existing build of release 1.1 whose stages it does not
-# run again
-# Hand-off views of release 1.2, as release 1.1's
-ECO_VIEWS = $(ECO_DIR)/views
-
-eco-views: eco-finish
-	$(call write_views,$(ECO_ORFS),$(ECO_RESULTS),$(ECO_VIEWS))
-
-eco-counters: eco-finish
-
-# Sign-off of release 1.2 and the project's own checks on its database
-ECO_OWN_CHECKS = eco-scope eco-scan-final eco-occ-sim eco-xcheck eco-proofs eco-clocks-final eco-cells-final eco-floorplan-final
-
-eco-signoff-run: eco-finish
-	status=0; signoff run signoff/prach_counters.toml $(SIGNOFF_ARGS) || status=1; \
-	python3 scripts/ir_summary.py build/signoff/prach_counters/ir > build/signoff/ir_worst_counters.txt || status=1; \
+fixes-signoff-run: fixes-source
+	$(FIXES_MAKE) finish
+	status=0; signoff run signoff/prach_fixes.toml $(SIGNOFF_ARGS) || status=1; \
+	python3 scripts/ir_summary.py build/signoff/prach_fixes/ir > build/signoff/ir_worst_fixes.txt || status=1; \
 	exit $$status
 
-# The patch touches only the two register blocks, and the final netlist
-# differs from release 1.1's only in the plan's edits. With release 1.1's
-# register comparison this stands in for release 1.2's, whose random runs
-# never move the detector (see signoff/pending).
-eco-scope: eco-finish
-	python3 scripts/check_eco_scope.py --patch eco/counters/rtl.patch --allowed rtl/prach_rx_regs.sv rtl/prach_core_regs.sv \
-	  --plan $(ECO_PLAN) --start $(ECO_START)/6_final.v --final $(ECO_RESULTS)/6_final.v --prefix eco_counters
-
-eco-scan-final: eco-finish
-	BUILD_DIR=$(CURDIR)/build/verify_scan_counters verify/scan/run.sh $(ECO_FINAL)
-
-eco-occ-sim: eco-finish
-	$(MAKE) --no-print-directory occ-sim OCC_RESULTS=$(ECO_RESULTS) OCC_OUT=build/verify/occ_counters
-
-eco-xcheck: eco-source
-	FILE_LIST=$(ECO_DIR)/rtl/files.f BUILD_DIR=$(CURDIR)/build/verify/xcheck_counters verify/xcheck/run.sh
-
-# Counter rules of release 1.2 on the patched register blocks
-eco-proofs: eco-source
-	verify/proofs/run.sh counters
-
-eco-clocks-final: eco-finish
-	$(MAKE) --no-print-directory clocks-final CLOCKS_RESULTS=$(ECO_RESULTS) CLOCKS_REPORT=$(ECO_BUILD)/reports/clocks_final.txt
-
-eco-cells-final: eco-finish
-	CHECK_ODB=$(ECO_FINAL) openroad -no_splash -exit scripts/check_cells.tcl
-
-eco-floorplan-final: eco-finish
-	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan_counters \
-	  FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb CHECK_ODB=$(ECO_FINAL)
-
-eco-own-checks: $(ECO_OWN_CHECKS)
-
-# README picture of release 1.2's database, the ECO's cells in magenta
-picture-counters: eco-finish
-	PLACED_ODB=$(ECO_FINAL) PLACEMENT_TXT=$(ECO_BUILD)/placement_final.txt openroad -no_splash -exit scripts/dump_placement.tcl
-	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(ECO_BUILD)/placement_final.txt doc/images/final_counters.png
-
-.PHONY: eco-views picture-counters eco-bench eco-source eco-synth eco-generic eco-generic-run eco-plan eco-route eco-finish eco-counters \
-  eco-signoff-run eco-own-checks $(ECO_OWN_CHECKS)
+.PHONY: fixes-source fixes-bench fixes-place fixes-finish fixes-views fixes-picture-final fixes-placed-checks \
+  fixes-own-checks fixes-signoff-run

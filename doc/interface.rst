@@ -292,7 +292,8 @@ counter write with ``cfg_err`` at 1, leaving the counter unchanged.
      - ``STATUS``
      - RO
      - clk_core
-     - 0 a job is in flight, 1 the core side of the buffer is in clear
+     - 0 a job is between its start and its summary entering the queue, 1
+       the core side of the buffer is in clear
    * - 0x210 + 4s
      - ``STREAM_ROOTS[s]``
      - RW
@@ -532,10 +533,13 @@ source at the latest.
        remnant is dropped by the header checks and counted.
    * - ``rst_rx_n`` or ``rst_core_n`` with occasions in the buffer
      - Both sides clear. Every filling and waiting occasion is lost and
-       nothing is counted for it. A root still reading the buffer sends an
-       aborted summary (kind 11) and no detections. A root that had finished
-       reading completes normally. The roots of the running occasion that have
-       not started send nothing.
+       nothing is counted for it. The roots of the running occasion that have
+       not started send nothing. On ``rst_rx_n``, a root still reading the
+       buffer sends an aborted summary (kind 11) and no detections, and a root
+       that had finished reading completes normally.
+   * - PRBs during ``rst_core_n``
+     - The rx side is in clear for the whole reset. Every PRB in range is
+       dropped and counted as overflow, nothing is written and no block ages.
    * - Reports during ``rst_core_n``
      - ``rpt_valid`` is low and the queue is emptied, so queued reports are
        lost. ``rpt_ready`` is ignored.
@@ -558,7 +562,12 @@ source at the latest.
        and whole. Otherwise it is not applied. A partial or mixed write
        never happens, and configuration already applied stays. A host that
        keeps ``cfg_req`` high through the reset has it taken again as a new
-       request afterwards.
+       request afterwards. A domain whose own reset ends while ``rst_cfg_n``
+       is low does not take the withdrawn request either.
+   * - Power-up
+     - Neither domain takes a register request while ``rst_cfg_n`` is low, so
+       every read-write register reads 0 until the host writes it, whatever
+       the order in which the three clocks start.
    * - ``cfg_req`` in the first cycle after ``rst_cfg_n`` ends
      - Accepted as soon as both domains' acknowledges are seen low, which is
        at once if no domain was answering when the reset came.

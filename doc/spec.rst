@@ -423,8 +423,11 @@ real phase.
      - ACK
 
 The core side leads. A core reset, or any rx phase other than RUN, takes the
-core to HOLD. From HOLD it raises REQUEST once the rx side shows READY or RUN,
-and it moves to RELEASE when it sees ACK. The rx side answers REQUEST with ACK
+core to HOLD. An rx side at RUN that sees HOLD goes to HOLD too, and from there
+to READY, so the rx side is in clear for the whole of a core reset and drops
+and counts every PRB that arrives during it. From HOLD the core raises REQUEST
+once the rx side shows READY or RUN, and it moves to RELEASE when it sees ACK.
+The rx side answers REQUEST with ACK
 and clears its FIFO pointers on that edge. The core side clears its own
 pointers on the edge that shows RELEASE. The rx side leaves clear after two
 successive samples of RELEASE, which covers the skew between the phase and
@@ -645,7 +648,10 @@ port accepts a transfer while its domain is in reset.
      - The register port's handshake state and ``SCRATCH`` go to 0 and
        ``cfg_ack`` is low. Its address and data hold registers are not reset,
        so a write that a domain has already seen is applied whole, and the
-       applied configuration stays.
+       applied configuration stays. Each domain also takes ``rst_cfg_n``
+       through a three-flop synchronizer of its own and starts no register
+       access while it is low, so a request that the reset withdraws is not
+       taken afterwards.
 
 A reset needs three cycles for the synchronized assertion and one more cycle
 in which every flop behind the synchronizer is cleared, so four cycles are
@@ -661,6 +667,16 @@ edges. The power-up reset must therefore be held for the minimum length
 counted from the third clock edge, which is 6 clk_cfg cycles (48 ns) for
 ``rst_cfg_n`` from the first clk_cfg edge. The four-state simulation checks
 the outputs from the synchronized release on.
+
+Until the port's reset has acted, its request flops and hold registers keep
+their power-up values. The clk_rx and clk_core domains can leave reset long
+before that, for example when clk_cfg starts late, and they take no request
+while they see ``rst_cfg_n`` low. ``rst_cfg_n`` is low from power-up, and the
+port clears its requests on a clk_cfg edge before the pin rises. The domain's
+synchronizer of the pin has one stage more than its request synchronizer, so
+the request is seen low before the pin is seen high. This holds whatever the
+order in which the three clocks start, and no register is written at power-up
+unless the host writes it.
 
 Test modes
 ~~~~~~~~~~
@@ -698,7 +714,10 @@ margin. And it sets exactly one of ``occ_core_en`` and ``occ_rx_en`` per
 pattern. With one OCC pulsing, the paths between clk_core and clk_rx cannot
 launch and capture in the same pattern, so they are untimed in capture.
 ``scan_en`` is quasi-static because the OCC pulses only after its synchronized
-fall. The 16 scan chains each stay within one clock tree and cover every flop
+fall. The launch comes on the fourth edge after the one that samples the fall,
+so the fall must reach every scan enable of the domain within three periods of
+that edge. ``make scan-enable-final`` measures this on the final database at
+SS. The 16 scan chains each stay within one clock tree and cover every flop
 except the OCC control and reset synchronizer flops, which must keep their
 clocks and resets under the tester's control.
 

@@ -511,6 +511,27 @@ Own checks
        setup at SS and hold at FF per clock. On a routed design it reads the
        extracted SPEF. It refuses a session with more than one corner,
        because OpenSTA then times the fast corner on slow delays.
+   * - ``scripts/check_scan_enable.tcl`` (``make scan-enable-final``)
+     - On a final database with its extracted SPEF, at SS with the capture
+       constraints' derates and uncertainties, the fall of ``scan_en`` at
+       every pin it reaches: the SE pin of every scan flop and clock gate, and
+       the enables of the OCCs' scan gates. The walk from the port passes
+       buffers and logic, and any other load fails the check. The OCC takes
+       the fall through its two-flop synchronizer and launches on the fourth
+       edge after the one that samples it, so every pin of that domain must
+       see the fall settled (setup included) three periods after the
+       earliest sampling edge, less the setup uncertainty. That edge is the
+       earliest fall at the synchronizer less its hold time, at the latest
+       clock arrival there, against the earliest clock arrival at the pin.
+       It is timed as a setup check with a multicycle of 3 from an input
+       delay that puts the sampling edge there. The clk_cfg flops capture on
+       ``scan_clk``, which the tester holds low for 64 ns around every
+       change of ``scan_en`` (specification, section Test modes), so their
+       pins are timed against the first ``scan_clk`` edge 64 ns after the
+       fall. Every pin must be timed and every net of the tree annotated. It
+       failed on a copy of release 1.1's SPEF with the resistance of one
+       ``scan_en`` branch net (16 leaf clock gates) multiplied by 400
+       (-2,428.6 ps).
    * - ``scripts/check_placed.tcl`` (``make check-constraints``, in CI)
      - Per SDC on the placed design: constraints that match nothing,
        unconstrained endpoints, macros that are not fixed or leave the die,

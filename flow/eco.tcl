@@ -176,7 +176,19 @@ set ::env(SETUP_SLACK_MARGIN) 20
 if {$electrical} {
   repair_design -slew_margin 0 -cap_margin 0
 }
-repair_timing_helper -setup
+
+# The global routes read back from the routed database can reach only some
+# of a net's pins. A buffering move on such a net stops the repair
+# (RSZ-0074, run 28, on the QN net of a correlator flop that starts the
+# block's longest path). The repair then runs again with sizing, Vt swaps
+# and pin swaps alone, which build no tree.
+if {[catch {repair_timing_helper -setup} message]} {
+  if {$message ne "RSZ-0074"} {
+    error $message
+  }
+  utl::warn FLW 929 "setup repair stopped on a net without a whole global route (RSZ-0074), so it runs again without buffering"
+  repair_timing_helper -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_last_gasp
+}
 
 # The HB delay cells serve hold repair only. In runs 12 and 13 they were free
 # during setup repair too, which split a critical net of the IFFT with an
@@ -199,13 +211,15 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Every signal net is routed again from its global route guides, the new and
-# changed nets from new ones. On run 10's database an incremental route, of
-# the touched nets alone and then with the nets of every cell beside a changed
+# Every signal net is routed again, globally with the route stage's settings
+# and then in detail. On run 10's database an incremental route, of the
+# touched nets alone and then with the nets of every cell beside a changed
 # cell, stopped twice in its second iteration on the same three pins of
-# untouched IFFT flops that had lost their access points (DRT-1231). A route
-# from the guides takes as long as the route stage, and keeps each net on its
-# global route.
+# untouched IFFT flops that had lost their access points (DRT-1231). In run
+# 28 the incremental global route, ended after the repair, was congested
+# (GRT-0116), because it had taken the nets with wires as routed. So it ends
+# with congestion allowed, and every net is then routed globally from
+# scratch.
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -226,7 +240,10 @@ foreach net [$block getNets] {
 }
 utl::info FLW 921 "$changed cells new, moved or resized; the wires of $destroyed nets removed"
 
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+pin_access
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
