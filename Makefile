@@ -28,7 +28,7 @@ PLACED = $(RESULTS)/3_3_place_gp.odb
 RESIZED = $(RESULTS)/3_4_place_resized.odb
 
 .PHONY: synth floorplan place ci bench signoff-early check-floorplan check-constraints timing-place picture picture-final scan-sim clean-flow \
-  bumps cts check-clocks grt route eco finish views signoff signoff-run own-checks $(OWN_CHECKS)
+  bumps cts check-clocks grt route eco eco-vt finish views signoff signoff-run own-checks $(OWN_CHECKS)
 
 synth:
 	$(STAGE) synth --key "$(DONT_USE)" --inputs $(SYNTH_INPUTS) --outputs $(RESULTS)/1_synth.odb -- \
@@ -143,9 +143,15 @@ eco: route
 	$(STAGE) eco --key "repair=$(ECO_REPAIR)" --inputs $(BUILD)/stamps/route.sha256 flow/eco.tcl flow/extract.tcl flow/hold_cells.tcl \
 	  --outputs $(ECO) -- $(ORFS) NUM_CORES=12 ECO_REPAIR=$(ECO_REPAIR) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
+# Setup that the ECO's reroute left, mended by threshold-voltage swaps on the
+# routed wires. It changes nothing where setup is met.
+eco-vt: eco
+	$(STAGE) eco_vt --inputs $(BUILD)/stamps/eco.sha256 flow/eco_vt.tcl --outputs $(ECO) -- \
+	  $(ORFS) NUM_CORES=12 run RUN_SCRIPT=flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt
+
 # The final database, netlist, DEF and SPEF, and the GDS
-finish: eco
-	$(STAGE) finish --inputs $(BUILD)/stamps/eco.sha256 --outputs $(FINAL) $(FINAL_GDS) -- \
+finish: eco-vt
+	$(STAGE) finish --inputs $(BUILD)/stamps/eco_vt.sha256 --outputs $(FINAL) $(FINAL_GDS) -- \
 	  $(ORFS) do-6_final.sdc do-6_report do-gds
 
 # Hand-off views: GDS, LEF, Liberty at each corner (a session each), the
