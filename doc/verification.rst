@@ -180,10 +180,7 @@ Counters of release 1.2
 In release 1.2 the 17 event counters stop at 0xFFFF and a write clears them.
 The testbench, model and case changes of 1.2 are a patch on the 1.1 sources
 (``eco/counters/bench.patch``), so ``make bench`` still runs the 1.1 bench on
-the 1.1 RTL. ``make eco-source`` applies this patch and the RTL patch to a
-copy in ``build/eco/counters/``, and the patched bench reads its cases from
-that copy. ``signoff run signoff/prach_counters.toml`` runs the same twelve
-runs on the patched RTL.
+the 1.1 RTL. Release 1.3 builds on them (section Mends of release 1.3).
 
 The patched model counts up to 0xFFFF and clears a counter on a write. The
 case files get four new kinds of line. In ``rx.txt``, ``R`` reads a register
@@ -389,8 +386,9 @@ refused ``PHASE`` write, which needs the same access port as the clear, so
 for that counter the first row never applies.
 
 ``verify/proofs/run.sh counters`` runs the proof on the patched copy that
-``make eco-source`` writes, or on the two files that ``COUNTER_RTL`` lists
-(paths from the top of the checkout). It is not part of ``make proofs``.
+``make fixes-source`` writes, or on the two files that ``COUNTER_RTL`` lists
+(paths from the top of the checkout). It is not part of ``make proofs``, and
+``make counter-proofs`` runs it among release 1.3's own checks.
 Like the other proofs it fails on any result but a pass. abc pdr proves
 every assertion unbounded in 25 s on one thread.
 
@@ -436,11 +434,82 @@ and fails on the wrapping copy in 3 s, at step 1 on the 0xFFFF row.
 The proof covers the two register blocks alone. Whether each event pulse and
 each register access reaches its block is left to the bench, as before.
 
-Scope of the ECO
-~~~~~~~~~~~~~~~~
+Mends of release 1.3
+--------------------
 
-The sign-off command's register comparison of release 1.2 ends with an error
-(``signoff/pending`` gives the reason). It needs its random runs to move the
+Release 1.3 mends four defects of release 1.2. Its bench is release 1.2's
+with ``eco/fixes/bench.patch`` on top, and ``make fixes-source`` applies
+both releases' patches to a copy in ``build/fixes/``, from which the bench
+reads its cases. ``make fixes-bench`` runs ``signoff run
+signoff/prach_fixes.toml`` with the bench, coverage and mutants on the
+patched RTL. The new checks ride in the existing twelve runs. The model and
+the cases are unchanged, because the model never reads a core counter while
+jobs run. Each check below failed on release 1.2's RTL with the line shown
+and passes on release 1.3's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Run
+     - Check
+     - On release 1.2's RTL
+   * - ``rst_cfg``
+     - With ``rst_core_n`` held, the host writes ``CONTROL`` = 1, so the
+       write waits. ``rst_cfg_n`` is then pulsed for its minimum length, and
+       ``rst_core_n`` rises two clk_core cycles after ``rst_cfg_n`` falls.
+       The request is withdrawn, so no ``cfg_ack`` comes and ``CONTROL``
+       reads 0, and an occasion sent afterwards starts no job until
+       software sets ``run``. The same with ``rst_rx_n`` and a write of
+       0x0001abcd to ``STREAM_ID[3]``, after which a frame with eAxC ID
+       0xABCD counts as an unknown stream.
+     - ``0x200 reads 00000001``, 4 reports; ``0x106 reads 0001abcd``, 12
+       PRBs written
+   * - ``rst_cfg``
+     - The run begins with a power-up at the minimum reset lengths, with
+       clk_cfg starting 190 ns after the other clocks, and reads all 115
+       read-write registers as 0.
+     - passes: from a zero, all-ones or random start the register port's
+       request flops do not hold the defect's state (see below)
+   * - ``rst_core``
+     - ``rst_core_n`` is held while three complete occasions arrive, from
+       200 ns after the fall. During the reset 0x124, 0x127, 0x128 and
+       0x129 read 0, 36, 0 and 0, and after the release only the two new
+       occasions are reported, with sequence numbers 0 and 1.
+     - ``124=36 127=0 128=3``
+   * - ``single_root``
+     - ``STATUS`` is read back to back through a job. Every read that lies
+       between the job's start and its summary reads bit 0 as 1, and reads
+       after the summary read 0.
+     - 3 of 4 reads in the job show no job
+   * - ``single_root``
+     - An extra pass runs four roots. 0x282 reads 1 right after the first
+       summary leaves the port, and 2 after a clear right after the second
+       summary.
+     - 3 at the first summary; 0 after the clear
+   * - ``rst_rx``
+     - Every fourth offset of the reset sweep reads 0x283 before the aborted
+       summary has left the port, and its count never leads the aborted
+       summaries seen.
+     - 33 of 144 reads ahead
+
+The power-up check cannot fail from the bench's starts: the defect needs
+the register port's request flop at 1 and its hold registers holding a
+write, and the bench reaches no flop inside the design. With that state
+forced into release 1.2's register port in a scratch copy of the bench, the
+check read ``CONTROL`` as 1 after power-up. The withdrawn-write checks reach
+the same cause from the ports: a domain that leaves reset before the port's
+reset has cleared the request. The ageing count of the ``rst_core`` check
+also passes on release 1.2, because no block is left filling during the
+reset.
+
+Scope of the ECO of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's ECO and its checks are outside the build since release 1.3,
+which lays the same function out afresh. They run at commit aab6278. The
+sign-off command's register comparison of release 1.2 ends with an error
+(release 1.2's pending list gave the reason). It needs its random runs to move the
 registers behind the detector's record array, which synthesis renames, and
 they do on release 1.1 but not on release 1.2, whose detector is the same.
 ``make eco-scope`` (``scripts/check_eco_scope.py``) stands in for it, beside
@@ -497,9 +566,9 @@ Own checks
    * - ``verify/proofs/run.sh`` (``make proofs``, part of ``make signoff``)
      - SBY checks of the surviving mutants, described in the section above
        (about 13 minutes on one thread).
-   * - ``verify/proofs/run.sh counters``
-     - SBY proof of the counter rules of release 1.2 on the patched register
-       blocks, described in section Counters of release 1.2 (25 s).
+   * - ``verify/proofs/run.sh counters`` (``make counter-proofs``)
+     - SBY proof of the counter rules of releases 1.2 and 1.3 on the patched
+       register blocks, described in section Counters of release 1.2 (25 s).
    * - ``scripts/check_clocks.tcl`` (``make check-clocks`` after the tree,
        ``make clocks-final`` on the routed design)
      - Per mode and corner, one corner a session: insertion from the clock
