@@ -319,6 +319,31 @@ Liberty and is an estimate throughout.
      - 0
      - as run 26
      - as run 26
+   * - 28
+     - release 1.3 (1.1 with ``eco/counters`` and ``eco/fixes``), flow 7ad0a8d
+     - whole flow into an empty build folder, the ECO with its fallbacks
+       and the SLVT stage, ``make fixes-signoff-run`` and own checks
+     - +1.5 (extracted; -30.4 at global route, -7.6 after the ECO's
+       reroute)
+     - 0
+     - +147.8 (extracted)
+     - -11.7 ps in shift at FF (``scan_in[7]``), -2.9 ps in capture at FF
+       (``cfg_wdata[18]``); func +5.1 ps
+     - 0
+     - 0 router markers
+     - 99,676 cells
+   * - 29
+     - 4a6dce4 (release 1.1), flow 7ad0a8d
+     - ``make finish`` into an empty build folder beside run 28, then the
+       ECO stages again after their change
+     - +19.7 (extracted, the ECO's reading)
+     - 0
+     - not read
+     - +0.7 ps (the ECO's reading)
+     - 0
+     - 0 router markers
+     - final database and netlist the same bytes before and after the ECO
+       change
 
 Records
 -------
@@ -358,3 +383,7 @@ Records
   to 23), with release 1.1 rebuilt once more from an empty build (run 20),
   the register comparison's error (run 24), fewer rerouted nets (run 25)
   and both releases from an empty build (runs 26 and 27).
+* ``12-release-1-3.rst``: release 1.3 from RTL, the correlator path short
+  after global routing, the ECO's stops on broken global routes and its
+  fallbacks, the SLVT stage, and the sign-off with its hold misses in shift
+  and capture (run 28), with release 1.1 rebuilt beside it (run 29).
