@@ -311,10 +311,12 @@ fixes-views`, into `build/fixes/flow/views/`). Release 1.3's own checks
 (`make fixes-own-checks`) are release 1.1's, run on its build, with the
 counter proof of the patched register blocks (`make counter-proofs`).
 
-For each release, it takes the design from RTL through the clock tree (`make cts`), global
-routing with repair (`make grt`), detailed routing (`make route`), the
-post-route ECO (`make eco`; `ECO_REPAIR=0` measures only), the final report
-and GDS (`make finish`) and the hand-off views (`make views`). It then runs
+For each release, it takes the design from RTL through the clock tree
+(`make cts`), global routing with repair (`make grt`), detailed routing
+(`make route`), the post-route ECO (`make eco`; `ECO_REPAIR=0` measures
+only) and its SLVT swaps on paths still short of setup (`make eco-vt`), the
+final report and GDS (`make finish`) and the hand-off views (`make
+views`). It then runs
 `signoff run signoff/prach.toml` beside the project's own checks on the
 routed design: the scan shift simulation on the final netlist
 (`make scan-final`), the OCC simulation on the final netlist with SDF at SS
