@@ -294,9 +294,9 @@ sign-off command's bench, coverage and mutants on the patched copy with
 `signoff/prach_fixes.toml`, `make fixes-place` takes that copy through
 global placement in `build/fixes/flow`, and `make fixes-placed-checks`
 runs the same checks on its placed database. With both releases, `make ci`
-took 2,441 s on a clean clone of commit f9afeb6, on eight cores beside
-release 1.3's sign-off run and own checks (run 28). Release 1.1's part
-alone took 681 to 732 s before.
+took 1,311 s on a clean clone of commit 65ee2c6 on an idle machine, and
+2,441 s on a clean clone of f9afeb6, on eight cores beside release 1.3's
+sign-off run and own checks (run 28).
 
 The whole sign-off is a separate command, too long for CI (three to four
 hours on 8 to 12 threads):
