@@ -144,22 +144,28 @@ ECO_REPAIR ?= 1
 ECO_MODES ?= 0
 ECO_MODE_INPUTS = flow/mode_hold.tcl flow/mode_timing.tcl flow/read_libraries.tcl $(SDC_CHECKS)
 
-# ECO_ROUTE = changed keeps the wires of every net that the repair left alone
-# (release 1.3); by default every net is routed again.
+# ECO_ROUTE = guides routes every net again on the global routes that it was
+# routed on, and new ones for the changed nets (release 1.3); by default every
+# net is routed globally and in detail from scratch.
 ECO_ROUTE ?= all
 
+# ECO_SKEW = 1 delays the clocks of flops that end logic-bound setup paths,
+# and swaps no pins in setup repair (release 1.3)
+ECO_SKEW ?= 0
+
 eco: route
-	$(STAGE) eco --key "repair=$(ECO_REPAIR)$(if $(filter 1,$(ECO_MODES)), modes=1)$(if $(filter changed,$(ECO_ROUTE)), route=changed)" \
+	$(STAGE) eco --key "repair=$(ECO_REPAIR)$(if $(filter 1,$(ECO_MODES)), modes=1)$(if $(filter guides,$(ECO_ROUTE)), route=guides)$(if $(filter 1,$(ECO_SKEW)), skew=1)" \
 	  --inputs $(BUILD)/stamps/route.sha256 flow/eco.tcl flow/extract.tcl flow/hold_cells.tcl \
-	  $(if $(filter 1,$(ECO_MODES)),$(ECO_MODE_INPUTS)) --outputs $(ECO) -- \
-	  $(ORFS) NUM_CORES=12 ECO_REPAIR=$(ECO_REPAIR) ECO_MODES=$(ECO_MODES) ECO_ROUTE=$(ECO_ROUTE) \
+	  $(if $(filter 1,$(ECO_MODES)),$(ECO_MODE_INPUTS)) $(if $(filter 1,$(ECO_SKEW)),flow/useful_skew.tcl) --outputs $(ECO) -- \
+	  $(ORFS) NUM_CORES=12 ECO_REPAIR=$(ECO_REPAIR) ECO_MODES=$(ECO_MODES) ECO_ROUTE=$(ECO_ROUTE) ECO_SKEW=$(ECO_SKEW) \
 	  run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # Setup that the ECO's reroute left, mended by threshold-voltage swaps on the
 # routed wires. It changes nothing where setup is met.
 eco-vt: eco
-	$(STAGE) eco_vt --inputs $(BUILD)/stamps/eco.sha256 flow/eco_vt.tcl --outputs $(ECO) -- \
-	  $(ORFS) NUM_CORES=12 run RUN_SCRIPT=flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt
+	$(STAGE) eco_vt --key "$(if $(filter 1,$(ECO_MODES)),modes=1)" --inputs $(BUILD)/stamps/eco.sha256 flow/eco_vt.tcl \
+	  $(if $(filter 1,$(ECO_MODES)),$(ECO_MODE_INPUTS)) --outputs $(ECO) -- \
+	  $(ORFS) NUM_CORES=12 ECO_MODES=$(ECO_MODES) run RUN_SCRIPT=flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt
 
 # The final database, netlist, DEF and SPEF, and the GDS
 finish: eco-vt
@@ -333,7 +339,7 @@ FIXES_PATCHES = $(sort $(wildcard eco/counters/*.patch)) $(sort $(wildcard eco/f
 FIXES_COPY = rtl tb model tests
 FIXES_MAKE = $(MAKE) --no-print-directory BUILD=$(FIXES_BUILD) RTL_FILE_LIST=$(FIXES_DIR)/rtl/files.f \
   VERIFY=$(FIXES_DIR)/verify SIGNOFF_CONFIG=signoff/prach_fixes.toml FINAL_PICTURE=doc/images/final_fixes.png \
-  ECO_MODES=1 ECO_ROUTE=changed
+  ECO_MODES=1 ECO_ROUTE=guides ECO_SKEW=1
 
 fixes-source: $(FIXES_DIR)/stamp
 

@@ -72,6 +72,17 @@ if {!$repair} {
   utl::warn FLW 922 "ECO_REPAIR = 0: the routed design is passed on unrepaired"
 }
 
+# Late capture clocks, where ECO_SKEW = 1 (release 1.3). The mode sessions
+# below read the database from disk, so it is written again with the delay
+# buffers, still unlegalized.
+if {$repair && [env_var_equals ECO_SKEW 1]} {
+  source flow/useful_skew.tcl
+  if {[delay_capture_clocks]} {
+    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    slack_summary "after the clock delays"
+  }
+}
+
 # Hold in shift and capture, where ECO_MODES = 1 (release 1.3)
 set mode_misses {}
 if {$repair && [env_var_equals ECO_MODES 1]} {
@@ -89,17 +100,6 @@ if {!$repair || ([sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
-# With ECO_ROUTE = changed, also the net on every pin, to find pin swaps
-set route_changed [env_var_equals ECO_ROUTE changed]
-set wiring {}
-if {$route_changed} {
-  foreach inst [$block getInsts] {
-    dict set wiring [$inst getName] [lmap iterm [$inst getITerms] {
-      expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}
-    }]
-  }
 }
 
 remove_fillers
@@ -202,6 +202,13 @@ if {$electrical} {
 # (RSZ-0074, run 28, on the QN net of a correlator flop that starts the
 # block's longest path). The repair then runs again with sizing, Vt swaps
 # and pin swaps alone, which build no tree.
+# With ECO_SKEW = 1 the repair swaps no pins: a swapped pin keeps the old
+# net's parasitics until the net is routed again, and in run 32 the swaps that
+# took setup from -25.5 ps to -1.2 ps on those parasitics ended at -35.5 ps
+# once routed.
+if {[env_var_equals ECO_SKEW 1]} {
+  set ::env(SKIP_PIN_SWAP) 1
+}
 if {[catch {repair_timing_helper -setup} message]} {
   if {$message ne "RSZ-0074"} {
     error $message
@@ -234,40 +241,26 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# By default every signal net is routed again, globally with the route
-# stage's settings and then in detail. On run 10's database an incremental route, of the
-# touched nets alone and then with the nets of every cell beside a changed
-# cell, stopped twice in its second iteration on the same three pins of
-# untouched IFFT flops that had lost their access points (DRT-1231). In run
-# 28 the incremental global route, ended after the repair, was congested
-# (GRT-0116), because it had taken the nets with wires as routed. So it ends
-# with congestion allowed, and every net is then routed globally from
-# scratch. ECO_ROUTE = changed routes the changed nets alone (below).
+# Every signal net is routed again. On run 10's database an incremental
+# route, of the touched nets alone and then with the nets of every cell beside
+# a changed cell, stopped twice in its second iteration on the same three pins
+# of untouched IFFT flops that had lost their access points (DRT-1231), and on
+# run 30's it stopped five times on nine pins of untouched flops. In run 28 the
+# incremental global route, ended after the repair, was congested (GRT-0116),
+# because it had taken the nets with wires as routed. So it ends with
+# congestion allowed. By default every net is then routed globally from
+# scratch. ECO_ROUTE = guides (release 1.3) keeps the global routes instead:
+# the untouched nets keep the guides that they were routed on, and only the
+# changed nets take new ones. In run 30 the new global routes took setup from
+# +2.8 ps on the old wires to -32.2 ps.
 set changed 0
-set dirty {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
     lassign [dict get $before $name] location master
-    set now [[$inst getMaster] getName]
-    if {$location eq [$inst getLocation] && $master eq $now} {
-      if {!$route_changed} continue
-      set nets [lmap iterm [$inst getITerms] {
-        expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}
-      }]
-      if {$nets eq [dict get $wiring $name]} continue
-    } elseif {$route_changed && $location eq [$inst getLocation]
-        && [regsub {_ASAP7_75t_\w+$} $master {}] eq [regsub {_ASAP7_75t_\w+$} $now {}]} {
-      # A Vt twin has the same footprint and pins, so its wires stand
-      incr changed
-      continue
-    }
+    if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]} continue
   }
   incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set dirty [$net getName] 1 }
-  }
 }
 
 proc remove_all_wires {} {
@@ -291,80 +284,22 @@ proc route_all {arguments} {
   detailed_route {*}$arguments
 }
 
-# Signal nets with two or more pins and no wire
-proc unrouted_nets {} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr count }
-  }
-  return $count
-}
-
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-if {$route_changed} {
-  # Only the nets of new, moved, resized or pin-swapped cells lose their
-  # wires, and the detailed router leaves routed nets alone in its first
-  # iterations. In run 30 the full reroute below took setup from +2.8 ps on
-  # the old wires to -32.2 ps. A pin of an untouched cell can lose its access
-  # point beside a new cell, which stops the router (DRT-1231, runs 10 and
-  # 30): the net on that pin then loses its wires too, and the router starts
-  # again, up to eight times. Should it still stop, or leave a net without
-  # wires, every net is routed again.
-  foreach name [dict keys $dirty] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+set destroyed [remove_all_wires]
+utl::info FLW 921 "$changed cells new, moved or resized; the wires of $destroyed nets removed"
+global_route -end_incremental -allow_congestion
+if {[env_var_equals ECO_ROUTE guides]} {
+  set bare 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getGuides]]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr bare }
   }
-  utl::info FLW 931 "$changed cells new, moved or resized; the wires of [dict size $dirty] nets removed"
-  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-  set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-  set failure ""
-  for {set attempt 1} {$attempt <= 8} {incr attempt} {
-    set offset [file size $log]
-    if {![catch {detailed_route {*}$arguments} message]} {
-      set failure ""
-      break
-    }
-    set failure "the router stopped: $message"
-    if {$message ne "DRT-1231"} break
-    after 2000
-    set channel [open $log]
-    seek $channel $offset
-    set text [read $channel]
-    close $channel
-    set freed 0
-    foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      set split [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$split - 1}]]]]
-      }
-      if {$inst eq "NULL"} continue
-      set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-      set wire [[$iterm getNet] getWire]
-      if {$wire eq "NULL"} continue
-      odb::dbWire_destroy $wire
-      incr freed
-      utl::info FLW 934 "$pin has no access point: the wires of [[$iterm getNet] getName] removed"
-    }
-    if {!$freed} break
-  }
-  if {$failure eq "" && [set unrouted [unrouted_nets]]} {
-    set failure "$unrouted nets left without wires"
-  }
-  if {$failure ne ""} {
-    utl::warn FLW 932 "routing the changed nets alone failed ($failure), so every net is routed again"
-    utl::info FLW 921 "the wires of [remove_all_wires] nets removed"
-    route_all $arguments
-  }
+  utl::info FLW 935 "$bare nets with two or more pins have no global route"
+  detailed_route {*}$arguments
 } else {
-  set destroyed [remove_all_wires]
-  utl::info FLW 921 "$changed cells new, moved or resized; the wires of $destroyed nets removed"
-  global_route -end_incremental -allow_congestion
   route_all $arguments
 }
 

@@ -75,4 +75,24 @@ if {[sta::worst_slack_cmd max] < 0} {
 if {[sta::worst_slack_cmd min] < 0} {
   utl::error FLW 942 "the swaps broke hold: the database is not written"
 }
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# A faster flop also reaches the next SI pin of its chain sooner, so with
+# ECO_MODES = 1 (release 1.3) shift and capture are timed again, one mode and
+# corner a session, on the swapped database. Should hold fail there, the
+# ECO's own database is put back.
+if {[env_var_equals ECO_MODES 1]} {
+  set result $::env(RESULTS_DIR)/6_1_fill.odb
+  file copy -force $result $::env(RESULTS_DIR)/6_1_fill_eco.odb
+  orfs_write_db $result
+  source flow/mode_hold.tcl
+  set summaries [lindex [time_modes {shift capture} swapped] 0]
+  dict for {mode_corner slacks} $summaries {
+    if {[lindex $slacks 1] < 0} {
+      file rename -force $::env(RESULTS_DIR)/6_1_fill_eco.odb $result
+      utl::error FLW 945 "the swaps broke hold in [join $mode_corner { at }]: the database is not written"
+    }
+  }
+  file delete $::env(RESULTS_DIR)/6_1_fill_eco.odb
+} else {
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+}
