@@ -72,6 +72,12 @@ if {!$repair} {
   utl::warn FLW 922 "ECO_REPAIR = 0: the routed design is passed on unrepaired"
 }
 
+# Where every cell stands now
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
 # Late capture clocks, where ECO_SKEW = 1 (release 1.3). The mode sessions
 # below read the database from disk, so it is written again with the delay
 # buffers, still unlegalized.
@@ -94,12 +100,6 @@ if {!$repair || ([sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >
     && ![dict size $mode_misses])} {
   if {$repair} { utl::info FLW 920 "no setup, hold, slew or load miss at either corner: nothing to change" }
   exit 0
-}
-
-# Where every cell stands now
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
 remove_fillers
