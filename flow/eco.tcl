@@ -80,8 +80,14 @@ foreach inst [$block getInsts] {
 
 # Late capture clocks, where ECO_SKEW = 1 (release 1.3). The mode sessions
 # below read the database from disk, so it is written again with the delay
-# buffers, still unlegalized.
+# buffers, still unlegalized. The incremental global route starts first, so
+# that it routes the new nets: in run 33 six of them had no guide, and the
+# detailed router left them open.
+set incremental 0
 if {$repair && [env_var_equals ECO_SKEW 1]} {
+  remove_fillers
+  global_route -start_incremental
+  set incremental 1
   source flow/useful_skew.tcl
   if {[delay_capture_clocks]} {
     orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
@@ -102,8 +108,10 @@ if {!$repair || ([sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >
   exit 0
 }
 
-remove_fillers
-global_route -start_incremental
+if {!$incremental} {
+  remove_fillers
+  global_route -start_incremental
+}
 
 # Inputs without a port buffer
 # The placer buffers the ports before the scan chains are stitched, when the
@@ -297,8 +305,18 @@ if {[env_var_equals ECO_ROUTE guides]} {
     if {[$net isSpecial] || [llength [$net getGuides]]} continue
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr bare }
   }
-  utl::info FLW 935 "$bare nets with two or more pins have no global route"
+  if {$bare} {
+    utl::error FLW 935 "$bare nets with two or more pins have no global route"
+  }
   detailed_route {*}$arguments
+  set open 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr open }
+  }
+  if {$open} {
+    utl::error FLW 936 "$open nets with two or more pins have no wires after detailed routing"
+  }
 } else {
   route_all $arguments
 }
