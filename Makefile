@@ -150,7 +150,8 @@ ECO_MODE_INPUTS = flow/mode_hold.tcl flow/mode_timing.tcl flow/read_libraries.tc
 ECO_ROUTE ?= all
 
 # ECO_SKEW = 1 delays the clocks of flops that end logic-bound setup paths,
-# and swaps no pins in setup repair (release 1.3)
+# and swaps no pins in setup repair; the SLVT stage then holds those clocks
+# to the skew limit (release 1.3)
 ECO_SKEW ?= 0
 
 eco: route
@@ -163,9 +164,10 @@ eco: route
 # Setup that the ECO's reroute left, mended by threshold-voltage swaps on the
 # routed wires. It changes nothing where setup is met.
 eco-vt: eco
-	$(STAGE) eco_vt --key "$(if $(filter 1,$(ECO_MODES)),modes=1)" --inputs $(BUILD)/stamps/eco.sha256 flow/eco_vt.tcl \
-	  $(if $(filter 1,$(ECO_MODES)),$(ECO_MODE_INPUTS)) --outputs $(ECO) -- \
-	  $(ORFS) NUM_CORES=12 ECO_MODES=$(ECO_MODES) run RUN_SCRIPT=flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt
+	$(STAGE) eco_vt --key "$(if $(filter 1,$(ECO_MODES)),modes=1)$(if $(filter 1,$(ECO_SKEW)), skew=1)" \
+	  --inputs $(BUILD)/stamps/eco.sha256 flow/eco_vt.tcl $(if $(filter 1,$(ECO_MODES)),$(ECO_MODE_INPUTS)) \
+	  $(if $(filter 1,$(ECO_SKEW)),flow/skew_limit.tcl) --outputs $(ECO) -- \
+	  $(ORFS) NUM_CORES=12 ECO_MODES=$(ECO_MODES) ECO_SKEW=$(ECO_SKEW) run RUN_SCRIPT=flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt
 
 # The final database, netlist, DEF and SPEF, and the GDS
 finish: eco-vt

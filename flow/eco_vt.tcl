@@ -34,7 +34,15 @@ proc slack_summary {label} {
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 }
 slack_summary "before the swaps"
-if {[sta::worst_slack_cmd max] >= 0} {
+
+# The late capture clocks against the skew limit, where ECO_SKEW = 1
+set capped 0
+if {[env_var_equals ECO_SKEW 1]} {
+  source flow/skew_limit.tcl
+  set capped [limit_capture_delays]
+  if {$capped} { slack_summary "after the delay buffer swaps" }
+}
+if {[sta::worst_slack_cmd max] >= 0 && !$capped} {
   utl::info FLW 941 "no setup miss: nothing to change"
   exit 0
 }
