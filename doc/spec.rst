@@ -880,6 +880,16 @@ its second level and 2 at its third. At the tree step of run 11 this gave
 clk_core 277.1 to 322.6 ps and clk_rx 221.4 to 260.7 ps at SS, with the port
 registers within 15.5 ps of their means.
 
+Release 1.3 departs from the equal stage count at a few leaf cells. The
+correlator's lane sums are 27 SLVT gates deep and can come out of routing
+short of setup with no cell left to size. The ECO then puts one to three
+BUFx2 delay buffers (about 20 to 25 ps each at SS) ahead
+of each leaf cell whose flops end a setup path under 5 ps, provided every
+flop on that leaf still launches with at least 10 ps to spare after the
+delay. Hold repair and the mode delay chains then cover the paths into
+those flops. Insertion and skew stay within their limits, and ``make
+clocks-final`` measures them on every final database.
+
 The OCC control flops are clocked from the trunk's last buffer, ahead of the
 OCC (78 ps at SS). They are held to the insertion limit but not to the skew
 limit, because they clock only the OCC's own pulse logic and synchronizers

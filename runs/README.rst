@@ -371,6 +371,57 @@ Liberty and is an estimate throughout.
      - 0
      - 0 router markers
      - final database and netlist the same bytes as run 29's
+   * - 32
+     - release 1.3 as run 30, flow e69cff8 with ``ECO_SKEW`` unset
+     - the ECO stages on run 30's routed database, every net routed again
+       on its kept global route
+     - -25.5 before the ECO, -35.5 after it, -23.8 after the SLVT stage;
+       no final database
+     - not kept
+     - not read
+     - +7.0 ps at FF (func)
+     - 0
+     - 0 router markers, no DRT-1231 stop
+     - 259 cells new, moved or resized
+   * - 33
+     - release 1.3 as run 30, flow 09a59b0
+     - the ECO stages with the late capture clocks (``ECO_SKEW=1``), then
+       ``make fixes-signoff-run`` until its lvs result
+     - +4.4 after the clock delays (before routing); after the SLVT stage
+       +8.6 read with six nets open, not used
+     - not kept
+     - not read
+     - +2.5 ps at FF in every mode, read with six nets open
+     - 0
+     - 0 router markers; six delay buffer nets without guides left open
+       (sign-off lvs)
+     - 12 delay buffers ahead of 10 leaf cells
+   * - 34
+     - release 1.3 as run 30, ECO at flow 11607eb, SLVT stage and final
+       report at 3e59888
+     - the ECO stages on run 30's routed database, ``make
+       fixes-signoff-run SIGNOFF_ARGS="--record -j 12"`` and ``make
+       fixes-own-checks``
+     - +5.3 (sign-off; -25.5 before the ECO, -41.0 after its reroute)
+     - 0
+     - not read
+     - +1.7 ps at FF in func, shift and capture
+     - 0
+     - 0 router markers; sign-off routing, drc and lvs pass; SIGNOFF PASS (28 checks), own checks pass
+     - 102,298 cells (own count), 12 delay buffers ahead of 10 leaf cells
+   * - 35
+     - 4a6dce4 (release 1.1), flow 3e59888
+     - ``make finish`` on run 29's build after the ECO and SLVT stage
+       changes
+     - +19.7 (the ECO's reading)
+     - 0
+     - not read
+     - +0.7 ps (the ECO's reading)
+     - 0
+     - 0 router markers
+     - final database and netlist the same bytes as run 29's; GDS and SPEF
+       differ in their sums (each carries the time it was written) and
+       were not compared further
 
 Records
 -------
@@ -418,3 +469,8 @@ Records
   failure, the timing of shift and capture one mode and corner a session,
   the ECO's delay cells and its reroute, routing only the changed nets
   (run 30), and release 1.1 rebuilt after the change (run 31).
+* ``14-release-1-3-runs-32-to-34.rst``: the ECO's reroute on kept global
+  routes and the pin swaps behind its setup loss (run 32), late capture
+  clocks for the correlator's lane sums and the delay buffer nets left open
+  (run 33), the sign-off of run 34, and release 1.1 rebuilt after the
+  change (run 35).

@@ -31,16 +31,16 @@ prach_counters,timed_endpoints,99247
 prach_counters,wire_length_um,556329
 prach_fixes,bench_cycles_per_root,128
 prach_fixes,bench_root_latency_cycles,436
-prach_fixes,cell_area_um2,15033.5
+prach_fixes,cell_area_um2,15261.4
 prach_fixes,core_area_um2,31685.5
 prach_fixes,die_area_um2,32462.4
-prach_fixes,excepted_endpoints,21076
+prach_fixes,excepted_endpoints,21280
 prach_fixes,exceptions,50
-prach_fixes,hold_slack_ns,-0.011726
+prach_fixes,hold_slack_ns,0.001701
 prach_fixes,max_delays_ns,20.1454
 prach_fixes,period_ns,0.9042
-prach_fixes,power_mw,97.4257
-prach_fixes,setup_slack_ns,0.001494
-prach_fixes,synth_cells,96357
-prach_fixes,timed_endpoints,99335
-prach_fixes,wire_length_um,545045
+prach_fixes,power_mw,98.1762
+prach_fixes,setup_slack_ns,0.005348
+prach_fixes,synth_cells,96049
+prach_fixes,timed_endpoints,99440
+prach_fixes,wire_length_um,550663

@@ -16,19 +16,17 @@ patch (`eco/counters`) and the mends (`eco/fixes`). The copy runs through
 the frozen design's own flow in a build folder of its own (`make
 fixes-finish`). Release 1.1's RTL is unchanged, its ECO takes none of the
 steps added for release 1.3, and `make` still rebuilds its final database
-and netlist byte for byte (runs 29 and 31). Release 1.3 is **not signed off**. Its last complete layout is run 28,
-from the patch of commit 65ee2c6, which failed sign-off on hold in shift
-(-11.7 ps at FF) and capture (-2.9 ps at FF) and on the register
-comparison. Since then the patch keeps the scheduler's state encoding (the
-cause of the comparison's failure; run 30's placed netlist passes it), the
-ECO mends hold in shift and capture, and the detector's pending-buffer
-check is a proof for every cycle. Run 30 took the current patch through
-routing, but its ECO did not reach a final database in this session
-(section Release 1.3).
+and netlist byte for byte (runs 29 and 31). Release 1.3's layout is run 34:
+the current patch through routing (run 30), then the ECO with late capture
+clocks for the correlator's lane sums, delay cells for hold in shift and
+capture, and every net routed again on its kept global route, then the SLVT
+stage (section Release 1.3). **Release 1.3 passes sign-off** on run 34's
+database: SIGNOFF PASS (28 checks) with every own check passing. It has not
+yet been rebuilt by `make signoff` from an empty build folder.
 
 ![Release 1.3](doc/images/final_fixes.png)
 
-*Flops of release 1.3's final database (run 28), coloured by unit: ingress
+*Flops of release 1.3's final database (run 34), coloured by unit: ingress
 red, rx registers pink, occasion buffer orange, pass-through black,
 correlator green, IFFT blue, detector brown, report queue yellow, core
 registers light blue; macros dark grey. Wires are not drawn.*
@@ -67,89 +65,90 @@ Release 1.3's ECO (`ECO_MODES=1`) also times shift and capture, one mode and
 corner a session as sign-off does, and puts HB delay cells ahead of every
 endpoint under 5 ps of hold before it routes (`flow/mode_hold.tcl`,
 `flow/mode_timing.tcl`). On run 28's database these sessions read the
-sign-off figures to 0.1 ps. With `ECO_ROUTE=changed` the ECO routes only the
-nets that it changed, and frees the net of any pin that the router finds
-without an access point (DRT-1231). Release 1.1's ECO finds nothing to
-repair and takes neither step.
+sign-off figures to 0.1 ps. With `ECO_SKEW=1` it first puts delay buffers
+ahead of the leaf cells whose flops end logic-bound setup paths (the
+correlator's lane sums), where the flops they clock have room on the paths
+that they launch (`flow/useful_skew.tcl`), and its setup repair swaps no
+pins. With `ECO_ROUTE=guides` it routes every net again on the global route
+that it was first routed on, with new ones for the changed nets only. The
+SLVT stage then times shift and capture again after its swaps. Release
+1.1's ECO finds nothing to repair and takes none of these steps.
 
 ### Targets of release 1.3
 
-Figures are run 28's unless a row says otherwise: release 1.3 built into
-an empty build folder from commit 138112b and taken to its final database
-at commit 7ad0a8d, whose changes since touch only the ECO stages (the
-stages before them were not redone, since the content of their inputs is
-unchanged), then `make fixes-signoff-run SIGNOFF_ARGS="--record -j 12"` and
+Figures are run 34's: run 30's build of the current patch through routing
+(commit d800033, whose inputs to those stages are unchanged since), the
+ECO at commit 11607eb, and the SLVT stage and final report at commit
+3e59888, then `make fixes-signoff-run SIGNOFF_ARGS="--record -j 12"` and
 `make fixes-own-checks` on that database, side by side (record in
-`runs/12-release-1-3.rst`). Run 28's layout is of the patch before the
-scheduler's encoding was kept, so its figures are not those of the current
-sources, whose run 30 has no final database yet (record in
-`runs/13-release-1-3-run-30.rst`).
+`runs/14-release-1-3-runs-32-to-34.rst`).
 
-| Target | Limit | Measured (run 28) | Source |
+| Target | Limit | Measured (run 34) | Source |
 |---|---|---|---|
 | Function, patched RTL | all 12 runs pass | 18 of 18 items pass, 128 cycles per root | sign-off bench |
-| Tests of the four mends | fail on release 1.2's RTL, pass on 1.3's | 9 checks fail on 1.2 and pass on 1.3; the power-up check passes on both from the bench's starts | bench on both RTL trees |
-| Function on the netlists | every run passes | 24 of 24 items, synthesized and final netlists from random and all-ones starts | sign-off gatesim |
+| Tests of the four mends | fail on release 1.2's RTL, pass on 1.3's | 9 checks fail on 1.2 and pass on 1.3; the power-up check passes on both from the bench's starts | bench on both RTL trees (run 28) |
+| Function on the netlists | every run passes | 24 of 24 items, synthesized and final netlists | sign-off gatesim |
 | Coverage | 90% of lines and branches | passes (3 of 3) | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | passes, the five survivors of release 1.1 | sign-off mutants, `make fixes-bench` |
+| Mutants | 26 of 30, 14 of 20 in control | passes (2 of 2 items) | sign-off mutants |
 | Final netlist equal to the synthesized one | proved | passes (6 of 6) | sign-off equiv |
-| RTL against the final netlist | every register | **fails** on run 28: 1,214 of 15,662 registers not shown equal, all in the cone of the scheduler's recoded state register; with its encoding kept, run 30's placed netlist passes (7 of 7 items, the check alone); listed in `signoff/pending` | sign-off rtl |
-| Clock-domain crossings | every crossing listed and structured | 13 of 13 pass, the two new `rst_cfg_n` synchronizers under the reset entry | sign-off crossings |
-| Setup, every mode, SS, TT, FF | WNS >= 0 | +1.5 ps at SS in func and capture (`u_correlator.in_re[14]`, after two flops were swapped to SLVT); shift +112.3 ps | sign-off slack |
-| Hold, every mode, SS, TT, FF | WNS >= 0 | **missed** in shift: -11.7 ps at FF, -8.0 at TT, -7.5 at SS (`scan_in[7]` to the first flop of its chain, `u_ifft.stage_pair[0].lane_second.lane_ii[0].u_delay.line[72]/SI`); in capture at FF: -2.9 ps (`cfg_wdata[18]` to `u_regport.hold_wdata[18]`); func +5.1 ps at FF | sign-off slack |
-| Insertion, SS late | at most 350 ps | clk_core 254.9 to 293.2 ps, clk_rx 213.6 to 243.6, clk_cfg 186.2 to 202.4, macro clock pins up to 298.3; scan_clk in shift 259.6 to 300.3 | own `make clocks-final` |
-| Skew per domain | at most 80 ps | clk_core 38.2 ps, clk_rx 30.1, clk_cfg 16.1, scan_clk over all trees in shift 40.7 | own `make clocks-final` |
-| Port registers from the mean | within 25 ps | clk_core -14.9 ps at SS, +11.8 at FF; clk_rx -5.6; clk_cfg -7.1; scan_clk in shift -16.8 | own `make clocks-final` |
-| Clock slew at TT | at most 60 ps | none of 19,406 clock pins over, worst 54.6 ps | own `make clocks-final` |
-| `scan_en` fall before the OCC's launch | every scan enable in time | clk_core +2,556.7 ps (13,294 pins), clk_rx +3,570.8 (3,242), clk_cfg on `scan_clk` +63,238.0 (137) | own `make scan-enable-final` |
+| RTL against the final netlist | every register | passes (7 of 7 items): the next states of 47,920 of 47,925 compare points proved, 5 rest on 20,000 random cycles, compared with `scan_en` at 0 | sign-off rtl |
+| Clock-domain crossings | every crossing listed and structured | 13 of 13 pass | sign-off crossings |
+| Setup, every mode, SS, TT, FF | WNS >= 0 | +5.3 ps at SS in func and capture (`u_detector.floor_sum[9]` to `u_detector.level_low_part[29]`); shift +229.4 ps | sign-off slack |
+| Hold, every mode, SS, TT, FF | WNS >= 0 | +1.7 ps at FF in func, shift and capture (`u_detector.level_high_part[30]` to `u_detector.level_high_part[21]`) | sign-off slack |
+| Insertion, SS late | at most 350 ps | clk_core 258.3 to 330.7 ps, clk_rx 215.5 to 240.0, clk_cfg 177.8 to 188.4, macro clock pins up to 295.7; scan_clk in shift 263.2 to 335.6 | own `make clocks-final` |
+| Skew per domain | at most 80 ps | clk_core 72.4 ps at SS (the late capture clocks; 42.1 at FF), clk_rx 24.5, clk_cfg 10.6, scan_clk over all trees in shift 72.4 | own `make clocks-final` |
+| Port registers from the mean | within 25 ps | clk_core -12.5 ps at SS, +9.3 at FF; clk_rx +7.3; clk_cfg -4.7; scan_clk in shift -13.7 | own `make clocks-final` |
+| Clock slew at TT | at most 60 ps | none of 19,508 clock pins over, worst 52.3 ps | own `make clocks-final` |
+| `scan_en` fall before the OCC's launch | every scan enable in time | clk_core +2,281.3 ps (13,337 pins), clk_rx +3,477.4 (3,243), clk_cfg on `scan_clk` +63,230.8 (130) | own `make scan-enable-final` |
 | Slew, capacitance, fanout | none over | none over (19 of 19) | sign-off electrical |
-| Routing, DRC, LVS | clean | no router marker after the ECO's reroute; routing, drc (68 of 340 windows) and lvs pass | sign-off |
-| Static IR drop | at most 2.5% | VDD 1.50% (10.47 mV), VSS 1.82% (12.76 mV), macro power an estimate | sign-off ir |
-| SLVT share | at most 28% | 8.0% (7,939 of 99,676 cells) | own `make cells-final` |
-| Floorplan, utilization | as release 1.1 | passes; 56.2% of the core in cells and macros after routing | own `make floorplan-final`, `make cells-final` |
+| Routing, DRC, LVS | clean | no router marker after the ECO's reroute; routing (5 of 5) and lvs (7 of 7) pass; drc passes (3 of 3 items; the deck ran on 68 of 340 windows, and 29,586 markers in 16 rules that stock blocks break too are not judged) | sign-off |
+| Static IR drop | at most 2.5% | VDD 1.50% (10.49 mV), VSS 1.82% (12.75 mV), macro power an estimate | sign-off ir |
+| SLVT share | at most 28% | 7.9% (8,115 of 102,298 cells) | own `make cells-final` |
+| Floorplan, utilization | as release 1.1 | passes; 52.8% at the floorplan, 56.9% of the core in cells and macros after routing | own `make floorplan-final`, `make cells-final` |
 | Scan shift, final netlist | every chain | 16 chains, 1,113 shift cycles | own `make scan-final` |
 | OCC pulses | two full-period pulses, no phase under half a period | without delays 192 of 192 pairs per OCC, every phase at least half the period; with SDF at SS and FF 192 of 192, no phase under the clean pulse | own `make occ-sim` |
 | No unknown control output after reset | none | none in 4 seeds | own `make xcheck` |
-| No unknown port output after power-up, final netlist | none | none in 6 seeds with clk_cfg 10 to 200 ns late; release 1.1's netlist fails in all 6 | own `make xcheck-netlist` |
-| Formal checks | pass | counter rules and correlator reset proved; the detector's pending-buffer check proved for every cycle in about 15 s on release 1.3's sources (commit 8505f25), where run 28's bounded form ran out of its 1,200 s | own `make proofs`, `make counter-proofs` |
-| Power at the workload | recorded | 97.4 mW at TT (SRAM macros an estimate) | sign-off power |
-| Whole sign-off run | SIGNOFF PASS | **SIGNOFF FAIL: 26 checks pass, slack (hold in shift and capture) and rtl fail** | `make fixes-signoff-run` |
+| No unknown port output after power-up, final netlist | none | none in 6 seeds with clk_cfg 10 to 200 ns late; release 1.1's netlist fails in all 6 (Verification, section Mends of release 1.3) | own `make xcheck-netlist` |
+| Formal checks | pass | counter rules, correlator reset and the detector's pending buffer (k-induction) proved | own `make proofs`, `make counter-proofs` |
+| Power at the workload | recorded | 98.2 mW at TT (SRAM macros an estimate) | sign-off power |
+| Whole sign-off run | SIGNOFF PASS | **SIGNOFF PASS** (28 checks pass, the rest have nothing to judge), and every own check passes | `make fixes-signoff-run` |
 
 ### Closed and open in release 1.3
 
-Release 1.3 is **not signed off**. Closed: the four RTL defects, with
-tests that fail on release 1.2's RTL (the bench's power-up check aside,
-whose defect the netlist four-state check shows), the check of `scan_en`
-against the OCCs' launch on every layout, the cause of the register
-comparison's failure, and the detector's proof.
+**Release 1.3 passes sign-off** (run 34). Closed: the four RTL defects, with tests that fail on
+release 1.2's RTL (the bench's power-up check aside, whose defect the
+netlist four-state check shows), the check of `scan_en` against the OCCs'
+launch on every layout, the register comparison on the final netlist (the
+scheduler's encoding kept), the detector's proof, hold in shift and capture
+(the ECO's mode delay cells), and setup on the correlator's lane sums (late
+capture clocks).
 
-Open:
+Open or thin:
 
-- Hold in shift and capture on a final database. The ECO now mends both,
-  and in run 30 its delay cells took shift hold from -7.1 ps to -3.0 ps at
-  FF and left capture at -3.0 ps at FF, but only after the ECO's full
-  reroute, which also took func setup from +2.8 ps on the old wires to
-  -32.2 ps and func hold at FF to -3.0 ps. The SLVT stage then stopped at
-  -20.9 ps, so run 30 wrote no final database. Run 28's misses (-11.7 ps in
-  shift and -2.9 ps in capture at FF) stay listed in `signoff/pending`.
-- Setup after the ECO's reroute. Run 30's placement of the current sources
-  was 15 ps shorter of setup than run 28's after global routing (-45.5 ps
-  against -30.4 ps on the correlator's product sums). Routing only the
-  changed nets (`ECO_ROUTE=changed`) keeps the other wires, but the router
-  stopped five times on nine pins of untouched flops without access points
-  (DRT-1231, mostly scan SI and SE pins), starting again after each, and
-  the run was stopped during its sixth start. Listed in `signoff/pending`.
-- The register comparison on a final netlist of the current sources. It
-  passes on run 30's placed netlist; the final netlist is not built yet.
+- The ECO's setup repair judges the nets that it creates or rewires
+  without their wires. Pin swaps are now off, but in run 34 one of its gate
+  clones drove 16 loads at 100 ps once routed and took setup to -41.0 ps,
+  which the SLVT stage mended (223 cells). Buffering and cloning are still
+  on.
+- The late capture clocks break the plan's rule of equal stage counts at
+  10 leaf cells (specification, section Clock trees). clk_core skew is
+  72.4 ps at SS against the 80 ps limit, where run 28 had 38.2 ps, and the
+  choice of delays rests on timing without the new nets' wires, which the
+  SLVT stage corrects only by Vt.
+- The timing ECO does not route the changed nets alone, as release 1.2's
+  functional ECO did: on release 1.3's database that stopped on DRT-1231
+  in run 30. Every net is routed again on its kept global route instead,
+  with no stop in runs 32 to 34.
 - The bench's power-up check cannot show the power-up defect from the
   bench's own starts (Verification, section Mends of release 1.3). The
   netlist four-state check shows it.
 - The four-state check on the RTL (`make xcheck`) takes the else branch of
   an `if` whose condition is unknown. The netlist run covers the power-up
   case; the RTL run is unchanged.
-- The ECO's setup repair falls back to sizing where a net's global route is
-  broken, and its full reroute has lost 16 to 35 ps of setup (runs 28 and
-  30).
+- Run 34's ECO session ended with a Tcl error after its last step, because
+  its script was edited while it ran; its outputs were complete and were
+  taken on (record in `runs/14-release-1-3-runs-32-to-34.rst`). A rebuild
+  from an empty folder has not been run since.
 
 ## Release 1.2
 
@@ -332,8 +331,9 @@ For each release, it takes the design from RTL through the clock tree
 (`make cts`), global routing with repair (`make grt`), detailed routing
 (`make route`), the post-route ECO (`make eco`; `ECO_REPAIR=0` measures
 only; release 1.3 also sets `ECO_MODES=1`, which mends hold in shift and
-capture, and `ECO_ROUTE=changed`, which routes only the nets that the ECO
-changed) and its SLVT swaps on paths still short of setup (`make eco-vt`), the
+capture, `ECO_SKEW=1`, which delays the clocks of flops that end
+logic-bound setup paths, and `ECO_ROUTE=guides`, which routes every net
+again on its kept global route) and its SLVT swaps on paths still short of setup (`make eco-vt`), the
 final report and GDS (`make finish`) and the hand-off views (`make
 views`). It then runs
 `signoff run signoff/prach.toml` beside the project's own checks on the
@@ -398,15 +398,15 @@ KLayout's Python module (`$PYTHON_EXE`) and Python 3 with NumPy.
 
 ## Release
 
-Release 1.3 is **not signed off**. Its sign-off configuration,
+Release 1.3 **passes sign-off** on run 34's database. Its sign-off configuration,
 `signoff/prach_fixes.toml`, includes the same locked limits as release 1.1
-and judges the build of the patched copy in `build/fixes/flow`. Run 28, of
-commit f9afeb6's design, gave SIGNOFF FAIL on hold in shift and capture and
-on the register comparison (section Release 1.3), which `signoff/pending`
-lists with their figures. The current sources keep the scheduler's state
-encoding and mend hold in shift and capture in the ECO, and have no final
-database yet (run 30). The hand-off views of 1.3 are those that `make
-fixes-views` wrote from run 28's database.
+and judges the build of the patched copy in `build/fixes/flow`. Run 34 gave
+SIGNOFF PASS with `--record` (28 checks) and every own check passing
+(section Release 1.3), and `signoff/pending` holds only release 1.2's
+`tool:` row. The run was made on run 30's routed build with the ECO stages
+redone, not from an empty build folder, and not with `--release`. The
+hand-off views of 1.3 (`make fixes-views`) have not been written from run
+34's database yet; those in a build folder now are run 28's.
 
 Release 1.2 was made from commit 5b1fe18 and was not signed off (section
 Release 1.2). Its ECO runs at commit aab6278.
