@@ -714,7 +714,7 @@ margin. And it sets exactly one of ``occ_core_en`` and ``occ_rx_en`` per
 pattern. With one OCC pulsing, the paths between clk_core and clk_rx cannot
 launch and capture in the same pattern, so they are untimed in capture.
 ``scan_en`` is quasi-static because the OCC pulses only after its synchronized
-fall. The launch comes on the fourth edge after the one that samples the fall,
+fall. The launch comes on the third edge after the one that samples the fall,
 so the fall must reach every scan enable of the domain within three periods of
 that edge. ``make scan-enable-final`` measures this on the final database at
 SS. The 16 scan chains each stay within one clock tree and cover every flop

@@ -621,7 +621,7 @@ Own checks
        every pin it reaches: the SE pin of every scan flop and clock gate, and
        the enables of the OCCs' scan gates. The walk from the port passes
        buffers and logic, and any other load fails the check. The OCC takes
-       the fall through its two-flop synchronizer and launches on the fourth
+       the fall through its two-flop synchronizer and launches on the third
        edge after the one that samples it, so every pin of that domain must
        see the fall settled (setup included) three periods after the
        earliest sampling edge, less the setup uncertainty. That edge is the
