@@ -422,6 +422,30 @@ Liberty and is an estimate throughout.
      - final database and netlist the same bytes as run 29's; GDS and SPEF
        differ in their sums (each carries the time it was written) and
        were not compared further
+   * - 36
+     - release 1.2 at aab6278
+     - ``make eco-finish`` on a copy of release 1.1's build, then the
+       register comparison alone
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - the comparison's error of runs 22 and 24a again (865 s)
+   * - 37
+     - release 1.3 at d259743
+     - ``make fixes-finish`` from an empty build folder in a clean clone,
+       ``make fixes-signoff-run SIGNOFF_ARGS="--release -j 12"`` and
+       ``make fixes-own-checks``
+     - +5.3 (sign-off)
+     - 0
+     - not read
+     - +1.7 ps at FF in func, shift and capture
+     - 0
+     - 0 router markers; SIGNOFF PASS with ``--release`` (29 checks), own
+       checks pass
+     - final database, netlist and DEF the same bytes as run 34's
 
 Records
 -------
@@ -474,3 +498,6 @@ Records
   clocks for the correlator's lane sums and the delay buffer nets left open
   (run 33), the sign-off of run 34, and release 1.1 rebuilt after the
   change (run 35).
+* ``15-release-1-3-run-37.rst``: release 1.2's register comparison again
+  (run 36), and release 1.3 from an empty build folder to the same final
+  database as run 34 and SIGNOFF PASS with ``--release`` (run 37).

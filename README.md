@@ -16,17 +16,18 @@ patch (`eco/counters`) and the mends (`eco/fixes`). The copy runs through
 the frozen design's own flow in a build folder of its own (`make
 fixes-finish`). Release 1.1's RTL is unchanged, its ECO takes none of the
 steps added for release 1.3, and `make` still rebuilds its final database
-and netlist byte for byte (runs 29 and 31). Release 1.3's layout is run 34:
-the current patch through routing (run 30), then the ECO with late capture
-clocks for the correlator's lane sums, delay cells for hold in shift and
-capture, and every net routed again on its kept global route, then the SLVT
-stage (section Release 1.3). **Release 1.3 passes sign-off** on run 34's
-database: SIGNOFF PASS (28 checks) with every own check passing. It has not
-yet been rebuilt by `make signoff` from an empty build folder.
+and netlist byte for byte (runs 29 and 31). Release 1.3's layout runs the
+patch through routing, then the ECO with late capture clocks for the
+correlator's lane sums, delay cells for hold in shift and capture, and every
+net routed again on its kept global route, then the SLVT stage (section
+Release 1.3). **Release 1.3 passes sign-off**: run 37 built it from an empty
+build folder at commit d259743, to the same final database, netlist and DEF
+as run 34, and gave SIGNOFF PASS with `--release` (29 checks) with every own
+check passing.
 
 ![Release 1.3](doc/images/final_fixes.png)
 
-*Flops of release 1.3's final database (run 34), coloured by unit: ingress
+*Flops of release 1.3's final database (run 34, the same bytes as run 37's), coloured by unit: ingress
 red, rx registers pink, occasion buffer orange, pass-through black,
 correlator green, IFFT blue, detector brown, report queue yellow, core
 registers light blue; macros dark grey. Wires are not drawn.*
@@ -76,14 +77,16 @@ SLVT stage then times shift and capture again after its swaps. Release
 
 ### Targets of release 1.3
 
-Figures are run 34's: run 30's build of the current patch through routing
-(commit d800033, whose inputs to those stages are unchanged since), the
-ECO at commit 11607eb, and the SLVT stage and final report at commit
-3e59888, then `make fixes-signoff-run SIGNOFF_ARGS="--record -j 12"` and
-`make fixes-own-checks` on that database, side by side (record in
-`runs/14-release-1-3-runs-32-to-34.rst`).
+Figures are run 37's: `make fixes-finish` in a clean clone of commit
+d259743 with an empty build folder, then `make fixes-signoff-run
+SIGNOFF_ARGS="--release -j 12"` and `make fixes-own-checks` on its final
+database (record in `runs/15-release-1-3-run-37.rst`). Its final database
+has the same bytes as run 34's, whose sign-off with `--record` wrote the
+figures of `runs/signoff.csv` (record in
+`runs/14-release-1-3-runs-32-to-34.rst`), and run 37's record check holds
+them.
 
-| Target | Limit | Measured (run 34) | Source |
+| Target | Limit | Measured (run 37) | Source |
 |---|---|---|---|
 | Function, patched RTL | all 12 runs pass | 18 of 18 items pass, 128 cycles per root | sign-off bench |
 | Tests of the four mends | fail on release 1.2's RTL, pass on 1.3's | 9 checks fail on 1.2 and pass on 1.3; the power-up check passes on both from the bench's starts | bench on both RTL trees (run 28) |
@@ -91,7 +94,7 @@ ECO at commit 11607eb, and the SLVT stage and final report at commit
 | Coverage | 90% of lines and branches | passes (3 of 3) | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | passes (2 of 2 items) | sign-off mutants |
 | Final netlist equal to the synthesized one | proved | passes (6 of 6) | sign-off equiv |
-| RTL against the final netlist | every register | passes (7 of 7 items): the next states of 47,920 of 47,925 compare points proved, 5 rest on 20,000 random cycles, compared with `scan_en` at 0 | sign-off rtl |
+| RTL against the final netlist | every register | passes (7 of 7 items): the next states of 48,009 of 48,014 compare points proved, 5 rest on 20,000 random cycles, compared with `scan_en` at 0 | sign-off rtl |
 | Clock-domain crossings | every crossing listed and structured | 13 of 13 pass | sign-off crossings |
 | Setup, every mode, SS, TT, FF | WNS >= 0 | +5.3 ps at SS in func and capture (`u_detector.floor_sum[9]` to `u_detector.level_low_part[29]`); shift +229.4 ps | sign-off slack |
 | Hold, every mode, SS, TT, FF | WNS >= 0 | +1.7 ps at FF in func, shift and capture (`u_detector.level_high_part[30]` to `u_detector.level_high_part[21]`) | sign-off slack |
@@ -111,11 +114,11 @@ ECO at commit 11607eb, and the SLVT stage and final report at commit
 | No unknown port output after power-up, final netlist | none | none in 6 seeds with clk_cfg 10 to 200 ns late; release 1.1's netlist fails in all 6 (Verification, section Mends of release 1.3) | own `make xcheck-netlist` |
 | Formal checks | pass | counter rules, correlator reset and the detector's pending buffer (k-induction) proved | own `make proofs`, `make counter-proofs` |
 | Power at the workload | recorded | 98.2 mW at TT (SRAM macros an estimate) | sign-off power |
-| Whole sign-off run | SIGNOFF PASS | **SIGNOFF PASS** (28 checks pass, the rest have nothing to judge), and every own check passes | `make fixes-signoff-run` |
+| Whole sign-off run | SIGNOFF PASS | **SIGNOFF PASS** with `--release` (29 checks pass, the record check among them, and the rest have nothing to judge), and every own check passes | `make fixes-signoff-run` |
 
 ### Closed and open in release 1.3
 
-**Release 1.3 passes sign-off** (run 34). Closed: the four RTL defects, with tests that fail on
+**Release 1.3 passes sign-off** (run 37, from an empty build folder). Closed: the four RTL defects, with tests that fail on
 release 1.2's RTL (the bench's power-up check aside, whose defect the
 netlist four-state check shows), the check of `scan_en` against the OCCs'
 launch on every layout, the register comparison on the final netlist (the
@@ -145,10 +148,10 @@ Open or thin:
 - The four-state check on the RTL (`make xcheck`) takes the else branch of
   an `if` whose condition is unknown. The netlist run covers the power-up
   case; the RTL run is unchanged.
-- Run 34's ECO session ended with a Tcl error after its last step, because
-  its script was edited while it ran; its outputs were complete and were
-  taken on (record in `runs/14-release-1-3-runs-32-to-34.rst`). A rebuild
-  from an empty folder has not been run since.
+- `make signoff` has not been run whole since release 1.3's flow changed.
+  Run 37 ran its release 1.3 half from an empty build folder. Release 1.1's
+  half was last rebuilt by `make finish` in run 35, to the same final
+  database and netlist as its signed-off runs, and was not signed off again.
 
 ## Release 1.2
 
@@ -156,7 +159,9 @@ Release 1.2 made the 17 event counters saturate at 0xFFFF and clear on a
 write, as a functional ECO on release 1.1's final routed database (commit
 5b1fe18, run 26). It was not signed off: the sign-off command's register
 comparison ended with an error, listed then as a fault of the command, and
-every other check passed (hold +0.2 ps, setup +19.7 ps). Release 1.3 carries
+every other check passed (hold +0.2 ps, setup +19.7 ps). Run 36 rebuilt it
+at commit aab6278 and ran the comparison again with the same command
+(signoff 1.6d), and it ended with the same error. Release 1.3 carries
 its counter patch (`eco/counters/rtl.patch` and `bench.patch`) into a new
 layout, so the ECO's own scripts (`flow/eco_cones.py`, `flow/eco_generic.tcl`,
 `flow/eco_functional.tcl`, `flow/eco_route.sh`, `scripts/check_eco_scope.py`,
@@ -398,15 +403,18 @@ KLayout's Python module (`$PYTHON_EXE`) and Python 3 with NumPy.
 
 ## Release
 
-Release 1.3 **passes sign-off** on run 34's database. Its sign-off configuration,
+Release 1.3 **passes sign-off**. Its sign-off configuration,
 `signoff/prach_fixes.toml`, includes the same locked limits as release 1.1
-and judges the build of the patched copy in `build/fixes/flow`. Run 34 gave
-SIGNOFF PASS with `--record` (28 checks) and every own check passing
-(section Release 1.3), and `signoff/pending` holds only release 1.2's
-`tool:` row. The run was made on run 30's routed build with the ECO stages
-redone, not from an empty build folder, and not with `--release`. The
-hand-off views of 1.3 (`make fixes-views`) have not been written from run
-34's database yet; those in a build folder now are run 28's.
+and judges the build of the patched copy in `build/fixes/flow`. The release
+run, run 37, built commit d259743 in a clean clone with an empty build
+folder (`make fixes-finish`, 2 h 46 min) and gave SIGNOFF PASS with
+`--release` (29 checks pass, among them the record check against run 34's
+figures; frozen, antenna, rebuilt, levels and faults have nothing to judge),
+and every own check of `make fixes-own-checks` passed on the same
+database. Release 1.3 is commit d259743. Its final
+database, netlist and DEF have the same bytes as run 34's. `signoff/pending`
+holds only release 1.2's `tool:` row. The hand-off views of 1.3 are those
+that `make fixes-views` wrote from run 37's database.
 
 Release 1.2 was made from commit 5b1fe18 and was not signed off (section
 Release 1.2). Its ECO runs at commit aab6278.
